@@ -13,6 +13,7 @@ all: ci
 # Flow stages (synthesis through placement)
 include flow/synth.mk
 include flow/place.mk
+include flow/finish.mk
 
 # Function checks on the RTL
 bench:

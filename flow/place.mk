@@ -16,17 +16,17 @@ export NUM_CORES PLACE_RESULTS PLACE_NETLIST PLACE_SDC
 PLACE_COMMON = $(PLACE_STAGE_DIR)/settings.tcl $(PLACE_STAGE_DIR)/load.tcl $(PLACE_SDC) \
   $(sort $(wildcard $(dir $(PLACE_SDC))*.tcl))
 
-# Stage rule: name, previous database or netlist
+# Stage rule: name, previous database or netlist, further inputs, thread count
 # A stage reruns only when the hash of its inputs changes, so touching a file does not rebuild.
 define place_stage
-$(PLACE_RESULTS)/$(1).sha256: $(PLACE_STAGE_DIR)/$(1).tcl $(PLACE_COMMON) $(2) place-force
+$(PLACE_RESULTS)/$(1).sha256: $(PLACE_STAGE_DIR)/$(1).tcl $(PLACE_COMMON) $(3) $(2) place-force
 	@mkdir -p $(PLACE_LOGS)
-	@{ echo NUM_CORES=$(NUM_CORES); sha256sum $(PLACE_STAGE_DIR)/$(1).tcl $(PLACE_COMMON) $(2); } | sha256sum > $$@.new
+	@{ echo NUM_CORES=$(or $(4),$(NUM_CORES)); sha256sum $(PLACE_STAGE_DIR)/$(1).tcl $(PLACE_COMMON) $(3) $(2); } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(PLACE_RESULTS)/$(1).odb: $(PLACE_RESULTS)/$(1).sha256
 	@echo "$(1): running, log in $(PLACE_LOGS)/$(1).log"
-	@$(OPENROAD) -no_init -exit $(PLACE_STAGE_DIR)/$(1).tcl > $(PLACE_LOGS)/$(1).log 2>&1 || \
+	@NUM_CORES=$(or $(4),$(NUM_CORES)) $(OPENROAD) -no_init -exit $(PLACE_STAGE_DIR)/$(1).tcl > $(PLACE_LOGS)/$(1).log 2>&1 || \
 	  { tail -n 30 $(PLACE_LOGS)/$(1).log; echo "$(1): FAILED"; exit 1; }
 	@touch $$@
 	@echo "$(1): done"
@@ -47,12 +47,12 @@ $(eval $(call place_stage,3_4_place,$(PLACE_RESULTS)/3_3_scan.odb))
 floorplan: 2_4_pdn
 place: 3_4_place
 
-# Hold the placed design to the floorplan and scan targets
-check-floorplan: 3_4_place
+# Hold the placed and stitched design to the floorplan and scan targets
+check-floorplan: 3_5_stitch
 	$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
 # Show that the check fails with one macro moved into the inner-corner keep-out
-check-floorplan-bad: 3_4_place
+check-floorplan-bad: 3_5_stitch
 	@CHECK_FLOORPLAN_EDIT=tests/cases/floorplan_macro_in_keepout.tcl \
 	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
 	  > $(PLACE_LOGS)/check_floorplan_bad.log 2>&1; \
@@ -69,6 +69,14 @@ check-floorplan-bad: 3_4_place
 	grep -q "FAIL slvt" $(PLACE_LOGS)/check_floorplan_slvt.log || \
 	  { echo "check-floorplan-bad: the SLVT case failed for another reason"; exit 1; }; \
 	echo "check-floorplan-bad: SLVT case failed as expected"
+	@CHECK_FLOORPLAN_EDIT=tests/cases/scan_chain_cut.tcl \
+	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
+	  > $(PLACE_LOGS)/check_floorplan_chain.log 2>&1; \
+	status=$$?; grep "FAIL\|check_floorplan" $(PLACE_LOGS)/check_floorplan_chain.log; \
+	if [ $$status -eq 0 ]; then echo "check-floorplan-bad: the check passed a cut chain"; exit 1; fi; \
+	grep -q "FAIL chains" $(PLACE_LOGS)/check_floorplan_chain.log || \
+	  { echo "check-floorplan-bad: the chain case failed for another reason"; exit 1; }; \
+	echo "check-floorplan-bad: chain case failed as expected"
 
 .PHONY: floorplan place check-floorplan check-floorplan-bad place-force
 place-force:

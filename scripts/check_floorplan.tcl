@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/../flow/stages/load.tcl
 
-set database [stage_path 3_4_place.odb]
+set database [stage_path 3_5_stitch.odb]
 if {[info exists ::env(CHECK_FLOORPLAN_DB)]} {
   set database $::env(CHECK_FLOORPLAN_DB)
 }
@@ -201,6 +201,7 @@ proc next_scan_input {net} {
 }
 set chains {}
 set chained 0
+set chained_flops [dict create]
 foreach term [lsort -dictionary -index 0 [lmap t [$block getBTerms] {list [$t getName] $t}]] {
   lassign $term name term
   if {![string match scan_in* $name] || [$term getNet] == "NULL"} {
@@ -220,6 +221,7 @@ foreach term [lsort -dictionary -index 0 [lmap t [$block getBTerms] {list [$t ge
       break
     }
     incr length
+    dict set chained_flops [$object getName] $name
     if {$length > 100000} {
       break
     }
@@ -234,13 +236,7 @@ foreach term [lsort -dictionary -index 0 [lmap t [$block getBTerms] {list [$t ge
   }
 }
 if {[llength $chains] == 0} {
-  # Report unstitched chains as pending, or as a failure once CHECK_SCAN_CHAINS=1 says that the chains must exist
-  set detail "no chain is stitched yet, so count and length are not judged ([llength $scan_flops] scan flops)"
-  if {[info exists ::env(CHECK_SCAN_CHAINS)] && $::env(CHECK_SCAN_CHAINS)} {
-    verdict chains 0 $detail
-  } else {
-    puts "PENDING chains: $detail"
-  }
+  verdict chains 0 "no chain is stitched ([llength $scan_flops] scan flops)"
 } else {
   set longest 0
   set open 0
@@ -253,6 +249,44 @@ if {[llength $chains] == 0} {
   verdict chains [expr {[llength $chains] == $scan_chains && $longest <= $scan_chain_max && $open == 0 && $chained == [llength $scan_flops]}] \
     "[llength $chains] chains (planned $scan_chains), longest $longest flops (limit $scan_chain_max), $open without a scan output, $chained of [llength $scan_flops] scan flops chained"
 }
+
+# Spare flops hang on both clocks and sit in the chains
+proc clock_port_of {net} {
+  for {set depth 0} {$depth < 32 && $net != "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set next "NULL"
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+        foreach pin {CLK A} {
+          set input [$driver findITerm $pin]
+          if {$input != "NULL"} {
+            set next [$input getNet]
+            break
+          }
+        }
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+set spare_clocks [dict create clk 0 reg_clk 0]
+set spare_unchained 0
+foreach inst [$block getInsts] {
+  if {![string match spare_*_flop* [$inst getName]]} {
+    continue
+  }
+  set port [clock_port_of [[$inst findITerm CLK] getNet]]
+  dict incr spare_clocks $port
+  if {![dict exists $chained_flops [$inst getName]]} {
+    incr spare_unchained
+  }
+}
+verdict spare-flops [expr {[dict get $spare_clocks clk] > 0 && [dict get $spare_clocks reg_clk] > 0 && [dict size $spare_clocks] == 2 && $spare_unchained == 0}] \
+  "spare flops by clock: $spare_clocks, $spare_unchained outside a chain"
 
 # Spare area and reach
 set spare_area 0.0

@@ -1,0 +1,18 @@
+# Bad input for the floorplan check: cut chain 5 at its 200th flop
+
+set chain_flops {}
+set net [[[ord::get_db_block] findBTerm {scan_in[5]}] getNet]
+for {set step 0} {$step < 200} {incr step} {
+  set next {}
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal] && [[$term getMTerm] getName] == "SI"} {
+      set next [$term getInst]
+    }
+  }
+  if {$next == {}} {
+    break
+  }
+  set net [[$next findITerm QN] getNet]
+}
+puts "cutting the scan input of [$next getName]"
+[$next findITerm SI] disconnect
