@@ -1172,8 +1172,11 @@ Both changes are designed in now, and each stays within 30 gates.
     R3 loop.
 (b) A sticky ``STATUS`` bit, cleared by writing 1, is set when a row closes on a full index queue. The respin
     turns a spare scan flop on the ``clk`` tree into the bit, and uses spare gates for its set from
-    ``close_on_full``, its clear from the ``STATUS`` write strobe and data bit 2, and one input on the bit-2
-    read path, about seven cells.
+    ``close_on_full``, its hold and clear, and one input on the bit-2 read path, about seven cells. The clear
+    term already exists in the A stepping as one kept kit cell, ``u_regs.u_status_clear_gate``
+    (AND2x2_ASAP7_75t_R, the ``STATUS`` write strobe and write data bit 2), whose output is unloaded. No A
+    logic reads write data bit 2, so without that cell synthesis would remove the bit's request and access
+    flops, and the respin would have no copy of it on ``clk``.
 
 The ECO script reads the routed A database, rewires spare cells only, reroutes the touched nets with the base
 layers frozen, and writes the B database and GDS. No instance is added, removed, resized or moved, and nothing

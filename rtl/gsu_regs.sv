@@ -46,6 +46,8 @@ module gsu_regs #(
   logic [31:0]         counter [COUNTERS];
   logic [1:0]          status;
   logic [1:0]          status_clear;
+  logic                status_write;
+  logic                status_clear_reserved;
   logic                ctrl_hit;
   logic                status_hit;
   logic                config_hit;
@@ -97,7 +99,17 @@ module gsu_regs #(
   assign counter_index = 4'(acc_addr[5:2] - COUNTER_BASE[5:2]);
   assign counter_hit = (acc_addr[15:6] == 10'd0) && (acc_addr[1:0] == 2'd0) && (acc_addr[5:2] >= COUNTER_BASE[5:2]) && (counter_index < 4'(COUNTERS));
   assign ctrl_write = acc_valid && acc_write && ctrl_hit;
-  assign status_clear = (acc_valid && acc_write && status_hit) ? acc_wdata[1:0] : 2'b00;
+  assign status_write = acc_valid && acc_write && status_hit;
+  assign status_clear = status_write ? acc_wdata[1:0] : 2'b00;
+
+  // Keep the reserved status bit's clear term in its own cell. No logic reads write data bit 2, so
+  // synthesis would drop its flops, and the B stepping's sticky bit needs it on clk.
+  (* keep *)
+  AND2x2_ASAP7_75t_R u_status_clear_gate (
+    .A(status_write),
+    .B(acc_wdata[2]),
+    .Y(status_clear_reserved)
+  );
 
   // Update the control register and raise the flush strobe
   always_ff @(posedge clk) begin

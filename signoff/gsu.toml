@@ -79,12 +79,12 @@ reason = "channel tags are entry numbers, kept five bits wide at every size, so 
 [[allow]]
 what = "unread_input"
 names = [
-  "reg_req_wdata[2]", "reg_req_wdata[3]", "reg_req_wdata[4]", "reg_req_wdata[5]", "reg_req_wdata[6]", "reg_req_wdata[7]",
+  "reg_req_wdata[3]", "reg_req_wdata[4]", "reg_req_wdata[5]", "reg_req_wdata[6]", "reg_req_wdata[7]",
   "reg_req_wdata[16]", "reg_req_wdata[17]", "reg_req_wdata[18]", "reg_req_wdata[19]", "reg_req_wdata[20]", "reg_req_wdata[21]",
   "reg_req_wdata[22]", "reg_req_wdata[23]", "reg_req_wdata[24]", "reg_req_wdata[25]", "reg_req_wdata[26]", "reg_req_wdata[27]",
   "reg_req_wdata[28]", "reg_req_wdata[29]", "reg_req_wdata[30]", "reg_req_wdata[31]",
 ]
-reason = "no register on clk has a writable field in write data bits 2 to 7 or 16 to 31"
+reason = "no register on clk has a writable field in write data bits 3 to 7 or 16 to 31, and bit 2 is carried for the B stepping's status bit"
 
 [power]
 workload = "test=workload"

@@ -39,7 +39,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DH
 set repair_dont_use {}
 
 # Instances that no tool may resize or remove
-set keep_instances {*u_wi_merge_gate *u_wi_merge_tie}
+set keep_instances {*u_wi_merge_gate *u_wi_merge_tie *u_status_clear_gate}
 
 # Outline
 set utilization 0.50
