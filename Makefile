@@ -6,7 +6,8 @@ export PDK_ROOT ?= /opt/pdk
 CONFIG := signoff/gsu.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: all ci bench mutants coverage early model unit signoff-early check-floorplan check-floorplan-bad clean
+.PHONY: all ci bench mutants coverage early model unit signoff signoff-run own-checks check-floorplan check-floorplan-bad \
+  check-reset check-reset-bad check-scan check-scan-bad clean
 
 all: ci
 
@@ -22,6 +23,9 @@ bench:
 mutants:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only mutants --out build/signoff/mutants
 
+coverage:
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only coverage --out build/signoff/coverage
+
 # Constraints and taps on the placed database
 early: 3_4_place
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early build/gsu/3_4_place.odb --out build/signoff/early
@@ -34,14 +38,53 @@ model:
 unit:
 	bash tests/unit/run.sh
 
+# Four-state reset simulation of the RTL, and its failing cases
+check-reset:
+	bash tests/reset/run.sh
+
+check-reset-bad:
+	bash tests/reset/run.sh --case tests/cases/reset_enable_without_reset.sed
+	bash tests/reset/run.sh --case tests/cases/reset_cmd_valid_without_port_reset.sed
+
+# Scan shift through every chain of the stitched netlist, and its failing case
+SCAN_NETLIST ?= $(PLACE_RESULTS)/3_5_stitch.v
+check-scan: 3_5_stitch
+	bash tests/scan/run.sh $(SCAN_NETLIST) $(PLACE_RESULTS)/scan_chains.txt
+
+check-scan-bad: 3_5_stitch
+	bash tests/scan/run.sh --case tests/cases/scan_swap_si.py $(SCAN_NETLIST) $(PLACE_RESULTS)/scan_chains.txt
+
 # Landing checks, in the order of the README
 ci:
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
+	$(MAKE) check-reset
+	$(MAKE) check-reset-bad
+	$(MAKE) -j 2 check-scan check-scan-bad
+
+# Whole sign-off: every stage to GDS, the sign-off run, then the project's own checks
+# The own checks run even when the sign-off run fails, so that every figure is there; make still fails.
+signoff: gds
+	@status=0; \
+	$(MAKE) signoff-run || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+signoff-run:
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/gsu
+
+own-checks: $(PLACE_RESULTS)/6_final.odb
+	@status=0; \
+	CHECK_FLOORPLAN_DB=$(PLACE_RESULTS)/6_final.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl || status=1; \
+	$(MAKE) clock-report || status=1; \
+	$(MAKE) clock-report-bad || status=1; \
+	$(MAKE) check-scan SCAN_NETLIST=$(PLACE_RESULTS)/6_final.v || status=1; \
+	$(MAKE) check-reset check-reset-bad || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/gsu build/signoff
