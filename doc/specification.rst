@@ -1068,11 +1068,18 @@ The flow replaces every flop with the kit's scan flop by script, because the kit
 no reset. Full scan uses 24 chains: chains 0 to 22 on ``clk``, stitched by placement, and chain 23 on
 ``reg_clk``, so no chain crosses a domain. The reset synchronizer flops stay out of the chains.
 
-The synthesized netlist holds 11,278 flops. The six synchronizer flops stay plain, so the swap makes 11,272
-scan flops, and the spare groups add 108. About 80 of them are on ``reg_clk`` and about 11,300 on ``clk``,
-which over 23 chains is 492 flops a chain, under the limit of 700. The chains can take 23 x 700 = 16,100
-``clk`` flops, 42% above the count, which also covers the 3,680 flops that 32 entries would add. Chain 23
-holds about 80 flops, the 4 spare ``reg_clk`` flops among them.
+The synthesized netlist holds 11,280 flops. The six reset synchronizer flops stay plain, so the swap makes
+11,274 scan flops, and the spare groups add 108: 11,304 on ``clk`` and 78 on ``reg_clk``. Over 23 chains the
+``clk`` flops make 491 or 492 a chain, under the limit of 700. The chains can take 23 x 700 = 16,100 ``clk``
+flops, 42% above the count, which also covers the 3,680 flops that 32 entries would add. Chain 23 holds the
+78 ``reg_clk`` flops, the 4 spare ones among them.
+
+The stitch stage orders each clock's flops by placement. The ``clk`` flops are cut into 23 strips of equal
+count from west to east, and each chain runs north up the western half of its strip and back south down the
+eastern half, so that it starts and ends near the scan pins on the south edge. Each scan flop's SI takes the
+previous flop's QN, so every stage of a chain inverts, and a chain of odd length returns the scan-in stream
+inverted. A chain never ends on a synchronizer's first stage, and the stage writes the chain list (chain,
+clock, length, then each flop in order) beside the database for the scan shift simulation.
 
 Clock gates come from the ``gsu_clock_gate`` wrapper, an ICGx1 with its test enable on ``scan_en``. They sit
 on the table entries, the reorder bookkeeping and the wide pipeline registers. An entry's gate opens on a

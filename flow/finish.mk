@@ -2,6 +2,7 @@
 
 SHIFT_SDC ?= constraints/gsu_shift.sdc
 FINISH_COMMON = $(PLACE_STAGE_DIR)/finish.tcl
+REPAIR_COMMON = $(FINISH_COMMON) $(PLACE_STAGE_DIR)/repair.tcl
 ROUTE_CORES := 8
 KLAYOUT ?= klayout
 PYTHON_EXE ?= python3
@@ -9,7 +10,61 @@ PYTHON_EXE ?= python3
 export SHIFT_SDC
 
 $(eval $(call place_stage,3_5_stitch,$(PLACE_RESULTS)/3_4_place.odb,$(FINISH_COMMON)))
+$(eval $(call place_stage,4_1_cts,$(PLACE_RESULTS)/3_5_stitch.odb,$(FINISH_COMMON)))
+$(eval $(call place_stage,4_2_repair,$(PLACE_RESULTS)/4_1_cts.odb,$(REPAIR_COMMON)))
+$(eval $(call place_stage,4_3_shift,$(PLACE_RESULTS)/4_2_repair.odb,$(REPAIR_COMMON) $(SHIFT_SDC)))
+$(eval $(call place_stage,5_1_grt,$(PLACE_RESULTS)/4_3_shift.odb,$(REPAIR_COMMON),$(ROUTE_CORES)))
+$(eval $(call place_stage,5_2_route,$(PLACE_RESULTS)/5_1_grt.odb,$(FINISH_COMMON),$(ROUTE_CORES)))
+$(eval $(call place_stage,5_3_fill,$(PLACE_RESULTS)/5_2_route.odb,$(FINISH_COMMON)))
+$(eval $(call place_stage,6_final,$(PLACE_RESULTS)/5_3_fill.odb,$(FINISH_COMMON),$(ROUTE_CORES)))
 
 stitch: 3_5_stitch
+cts: 4_1_cts
+route: 5_2_route
+final: 6_final
 
-.PHONY: stitch
+# Stream the GDS from the final DEF with the kit's cell layouts
+# The fakeram and fakeregfile macros have no layout in the kit, so their cells stay empty.
+GDS_CELL_LAYOUTS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram7_256x34 fakeram7_128x64 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+
+$(PLACE_RESULTS)/6_final.gds: $(PLACE_RESULTS)/6_final.odb
+	@mkdir -p $(PLACE_RESULTS)/objects
+	cp $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(PLACE_RESULTS)/objects/klayout_tech.lef
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --output $(PLACE_RESULTS)/objects/klayout.lyt \
+	  --lef-files $(PLACE_RESULTS)/objects/klayout_tech.lef $(GDS_LEFS) \
+	  --reference-dir $(PLACE_RESULTS) \
+	  --map-files $(wildcard $(FLOW_HOME)/platforms/asap7/*map)
+	GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=gsu \
+	  -rd in_def=$(PLACE_RESULTS)/6_final.def \
+	  -rd in_files="$(GDS_CELL_LAYOUTS)" \
+	  -rd seal_file="" \
+	  -rd out_file=$@ \
+	  -rd tech_file=$(PLACE_RESULTS)/objects/klayout.lyt \
+	  -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(PLACE_LOGS)/6_gds.log 2>&1 || { tail -n 30 $(PLACE_LOGS)/6_gds.log; exit 1; }
+	@echo "6_final.gds: done"
+
+gds: $(PLACE_RESULTS)/6_final.gds
+
+.PHONY: stitch cts route final gds
+
+# Measure the clock trees of a database (default the final one)
+CLOCK_DB ?= $(PLACE_RESULTS)/6_final.odb
+clock-report:
+	GSU_DB=$(CLOCK_DB) $(OPENROAD) -no_init -exit scripts/clock_report.tcl
+
+# Show that the clock report fails with one flop's clock pin pushed late
+clock-report-bad:
+	@GSU_DB=$(CLOCK_DB) CLOCK_REPORT_EDIT=tests/cases/clock_skewed.tcl \
+	  $(OPENROAD) -no_init -exit scripts/clock_report.tcl > $(PLACE_LOGS)/clock_report_bad.log 2>&1; \
+	status=$$?; grep "FAIL" $(PLACE_LOGS)/clock_report_bad.log; \
+	if [ $$status -eq 0 ]; then echo "clock-report-bad: the report passed a skewed tree"; exit 1; fi; \
+	grep -q "FAIL clk slow skew" $(PLACE_LOGS)/clock_report_bad.log || \
+	  { echo "clock-report-bad: the report failed for another reason"; exit 1; }; \
+	echo "clock-report-bad: failed as expected"
+
+.PHONY: clock-report clock-report-bad

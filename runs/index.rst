@@ -2,7 +2,7 @@ Runs
 ====
 
 Each row is one run of the flow; its record is the file named in the first column.
-Slack figures are at SS in ``func``. A dash means that the run did not reach the stage
+Setup figures are at SS and hold at FF, in ``func``. A dash means that the run did not reach the stage
 that gives the figure.
 
 .. csv-table::
@@ -11,3 +11,4 @@ that gives the figure.
    01_first_synthesis, 48b6eea, synthesis, -101.7, -6579, -15.0, -, -, 15663, -
    02_first_placement, fd8050e, placement, -30.4, -5701, -, -, -, -, 53.0%
    03_placement_slvt_repair, 29c7a5c, placement, 1.1, 0, -, -, -, 10033, 52.6%
+   04_clock_tree, a20a440, clock tree, -226.3, -71329, -45.3, -, -, -, -

@@ -2,6 +2,9 @@
 include = "signoff/gsu.limits.toml"
 design = "design.json"
 
+# About 80,000 placed cells: give every tool three times its default time-out
+patience = 3
+
 [files]
 synth = "build/gsu/1_synth.v"
 odb = "build/gsu/6_final.odb"

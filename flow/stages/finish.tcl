@@ -44,21 +44,7 @@ proc report_corner_summary {label} {
   }
 }
 
-# Repair
-# Hold repair aims past zero because sign-off extracts the routed wires and reads each corner alone.
-set hold_margin 10
-set setup_margin 0
-set repair_tns_percent 100
-set hold_buffer_percent 40
-
-# Routing
-# Lower layers carry the pin access and the short nets, so they keep more of their tracks in reserve.
-set layer_adjustments {M2 0.45 M3 0.35 M4 0.20 M5 0.15 M6 0.10 M7 0.10}
-set antenna_iterations 5
-set antenna_margin 15
-set route_end_iterations 64
-
-# Filler cells, widest first; decaps are left out until the drop analysis asks for them
+# Filler cells, widest first
 set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
 proc set_routing_rc {} {

@@ -1,0 +1,26 @@
+# GSU hold repair in scan shift
+
+source [file dirname [info script]]/finish.tcl
+source [file dirname [info script]]/repair.tcl
+set ::clock_tree_built 1
+read_corner_liberty
+read_db [stage_path 4_2_repair.odb]
+read_sdc $::env(SHIFT_SDC)
+set_placement_rc
+set_dont_use $dont_use_cells
+estimate_parasitics -placement
+report_corner_summary "shift before repair"
+
+# Repair hold on the chains and the capture paths that shift opens
+set buffers_before [count_masters *BUF*]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+puts "hold buffers added: [expr {[count_masters *BUF*] - $buffers_before}]"
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_corner_summary "shift repaired"
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end
+global_connect
+check_supplies
+
+write_stage 4_3_shift.odb

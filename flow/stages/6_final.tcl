@@ -1,0 +1,27 @@
+# GSU final database, netlist and timing
+
+source [file dirname [info script]]/finish.tcl
+load_finish_stage 5_3_fill.odb 1
+set_routing_rc
+
+# Write the views the GDS and sign-off read
+write_stage 6_final.odb
+write_def [stage_path 6_final.def]
+write_verilog [stage_path 6_final.v]
+write_verilog -remove_cells [list $tap_master {*}$filler_masters] [stage_path 6_final_logic.v]
+
+# Extract the routed wires and report both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef [stage_path 6_final.spef]
+read_spef -corner slow [stage_path 6_final.spef]
+read_spef -corner fast [stage_path 6_final.spef]
+report_corner_summary "final"
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end
+report_checks -path_delay max -digits 1
+puts "max slew violations: [sta::max_slew_violation_count]"
+puts "max capacitance violations: [sta::max_capacitance_violation_count]"
+puts "hold buffers and delay cells: [count_masters *BUF*]"
+puts [format "utilization over the L: %.1f%%" [expr {100.0 * [l_utilization]}]]
