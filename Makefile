@@ -80,7 +80,7 @@ signoff-run:
 own-checks: $(PLACE_RESULTS)/6_final.odb
 	@status=0; \
 	CHECK_FLOORPLAN_DB=$(PLACE_RESULTS)/6_final.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl || status=1; \
-	$(MAKE) clock-report || status=1; \
+	GSU_SPEF_SLOW=$(PLACE_RESULTS)/6_final.spef GSU_SPEF_FAST=$(PLACE_RESULTS)/6_final.spef $(MAKE) clock-report || status=1; \
 	$(MAKE) clock-report-bad || status=1; \
 	$(MAKE) check-scan SCAN_NETLIST=$(PLACE_RESULTS)/6_final.v || status=1; \
 	$(MAKE) check-reset check-reset-bad || status=1; \

@@ -27,8 +27,20 @@ proc verdict {item ok detail} {
 }
 
 # Utilization over the L, with taps, spares and repair buffers, must stay in the band set for placement
+# Fillers only close the rows after routing, so they count as free area
+proc is_filler {master} {
+  return [regexp {^(FILLER|DECAP)} [$master getName]]
+}
+set filler_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[is_filler $master]} {
+    set filler_area [expr {$filler_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
+set core_l [expr {($core_urx - $core_llx) * ($core_ury - $core_lly) - ($core_urx - $core_notch_x) * ($core_ury - $core_notch_y)}]
 lassign $utilization_band low high
-set used [l_utilization]
+set used [expr {[l_utilization] - $filler_area / $core_l}]
 verdict utilization [expr {$used >= $low && $used <= $high}] \
   [format "%.1f%% over the L, band %.0f%% to %.0f%%" [expr {100 * $used}] [expr {100 * $low}] [expr {100 * $high}]]
 
@@ -169,7 +181,8 @@ verdict scan-swap [expr {[llength $plain] == 0 && [llength $scan_flops] > 0}] \
 # Trace each chain from its scan input, through buffers, inverters and lockup latches, to a scan output
 proc next_scan_input {net} {
   set frontier [list $net]
-  for {set depth 0} {$depth < 6 && [llength $frontier] > 0} {incr depth} {
+  # Hold repair in shift can string a dozen buffers on one scan link, so the walk goes deep
+  for {set depth 0} {$depth < 64 && [llength $frontier] > 0} {incr depth} {
     set next {}
     foreach net $frontier {
       foreach term [$net getITerms] {
@@ -293,7 +306,7 @@ set spare_area 0.0
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master getName] == $tap_master} {
+  if {[$master isBlock] || [$master getName] == $tap_master || [is_filler $master]} {
     continue
   }
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
@@ -310,13 +323,13 @@ verdict spares [expr {$share >= $spare_share_min && $worst <= $spare_reach}] \
   [format "%d groups, %.2f%% of the cell area (at least %.1f%%), farthest row point %.1f um from a group (at most %.0f um)" \
     [llength $groups] [expr {100 * $share}] [expr {100 * $spare_share_min}] $worst $spare_reach]
 
-# SLVT share of standard cells, taps and spares included
+# SLVT share of standard cells, taps and spares included, fillers left out
 set slvt_cap 0.32
 set cells 0
 set slvt 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock]} {
+  if {[$master isBlock] || [is_filler $master]} {
     continue
   }
   incr cells

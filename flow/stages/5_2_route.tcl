@@ -8,12 +8,10 @@ set antenna_margin 15
 
 # Route, then repair antennas the wires still break
 detailed_route -output_drc [stage_path reports/route_drc.rpt] \
-  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
   -droute_end_iter $route_end_iterations -drc_report_iter_step 5 -verbose 1
 for {set round 0} {$round < 2 && [check_antennas] > 0} {incr round} {
   repair_antennas -ratio_margin $antenna_margin
   detailed_route -output_drc [stage_path reports/route_drc.rpt] \
-    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
     -droute_end_iter $route_end_iterations -verbose 1
 }
 check_antennas -report_file [stage_path reports/route_antennas.rpt]

@@ -3,6 +3,12 @@
 source [file dirname [info script]]/finish.tcl
 load_finish_stage 5_2_route.odb 1
 
+# Fill with every threshold's fillers, since a gap takes the implant of its neighbours
+set filler_masters {}
+foreach vt $vt_flavors {
+  lappend filler_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
 # Fill the rows and connect the fillers' rails
 filler_placement $filler_masters
 check_placement -verbose

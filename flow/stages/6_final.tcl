@@ -2,6 +2,10 @@
 
 source [file dirname [info script]]/finish.tcl
 load_finish_stage 5_3_fill.odb 1
+set filler_masters {}
+foreach vt $vt_flavors {
+  lappend filler_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
 set_routing_rc
 
 # Write the views the GDS and sign-off read
