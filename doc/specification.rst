@@ -1082,7 +1082,10 @@ inverted. A chain never ends on a synchronizer's first stage, and the stage writ
 clock, length, then each flop in order) beside the database for the scan shift simulation.
 
 Clock gates come from the ``gsu_clock_gate`` wrapper, an ICGx1 with its test enable on ``scan_en``. They sit
-on the table entries, the reorder bookkeeping and the wide pipeline registers. An entry's gate opens on a
+on the table entries, the reorder bookkeeping and the wide pipeline registers. Before the clock tree is built,
+the flow replaces each gate with ICGx5 copies that drive at most 32 flops within 70 um each, with the same
+clock, enable and test enable, so that no gate has a tree of its own below it and its clock pin arrives close
+to its flops. An entry's gate opens on a
 coarse early enable (a valid group in R3 for its set, or any event for the entry), never on the late merge
 decision.
 
