@@ -33,11 +33,12 @@ threshold swap ran 12 minutes at step 0. The 7,599 hold buffers in ``func`` come
 Sign-off
 --------
 
-``signoff run`` took about 35 minutes. Passed: lock, design, bench, coverage, mutants,
-gatesim (the bench on the synthesized and the final netlist), size, equiv, structure,
-crossings, macros, grid, placement, power, drc, lvs, corners and parasitics. Antenna is
-N/A (the kit has no antenna rules), as are frozen and rebuilt. Its own lines for the
-misses::
+``signoff run`` took 39 minutes and ended in SIGNOFF FAIL. Passed: lock, design, bench,
+coverage, mutants, gatesim (the bench on the synthesized and the final netlist), size,
+equiv, structure, crossings, macros, grid, placement, power (90.95 mW on the workload),
+drc, lvs, corners, parasitics, constrained, exceptions and goals. Antenna is N/A (the kit
+has no antenna rules), as are frozen, rebuilt, levels and faults. Record has no row yet.
+Its own lines for the misses::
 
     fail setup/func/SS: -0.041329 ns (at least 0), u_drain.d1_busy$_SDFF_PP0_/QN to u_reorder.next_data[176]$_DFF_P_/D; 1073 of 24082 endpoints miss, by 13.08 ns in all
     fail hold/func/SS: -0.012963 ns (at least 0), scan_in[20] to spare_40_flopa/SI; 1 of 24073 endpoints miss
@@ -48,6 +49,8 @@ misses::
     fail drop/VSS: 9.4917 % (at most 2), 66.4 mV at u_reorder.g_rf[0].u_rf.u_regfile (16.34, 16.08)
     fail rules/Metal_Spacing/M4: 1 ... inst:u_match.u_iqueue.g_macro[0].u_ram.u_ram and u_match.u_iqueue.g_macro[1].u_ram.rdata[0] at 67.868 124.536 um
     fail registers: 6098 of 11262 registers' next states differ from the RTL
+    fail slew/func/TT: 74.787 ps (at most 60), u_reorder.g_slot[2].tag[1]$_DFF_P_/CLK; 441 of 11388 pins over
+    fail input_delay/func: scan_in[0], scan_in[10], scan_in[11] and 20 more: no [[timing.port]] gives input_ns
 
 Diagnosis
 ---------
@@ -65,6 +68,11 @@ Diagnosis
 - Static drop: 9.5% on both rails, worst at the reorder register files on the west edge,
   with the feed points of the sign-off configuration (one M8 strap a rail every 50 um).
   The grid near the macros was not examined in this run.
+- Clock-pin slew at TT: each ICGx5 gate copy drives up to 32 flops over up to 70 um
+  without a buffer, which gives 75 ps at 441 clock pins against sign-off's 60 ps. The
+  groups must shrink, or take a buffer.
+- ``sdc``: the configuration states scan port budgets for ``shift`` only, while the SDC
+  also budgets the scan ports in ``func``.
 - The one routing violation is an M4 spacing fault at an index queue macro's read data
   pin.
 - ``rtl``: 194 registers of the RTL and 148 of the netlist have no partner, so the

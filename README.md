@@ -35,6 +35,7 @@ in `runs/` give their commits; the routed pass is on the RTL before the change o
 | Slew | Liberty's | 187 pins over, on `scan_en` | run 06 |
 | Clock skew at the flops (own check) | at most 47 ps | 92.9 ps at SS, 66.9 ps at FF | run 06 |
 | Clock insertion (own check) | at most 400 ps | 345 ps at SS | run 06 |
+| Clock-pin slew at TT | at most 60 ps | 74.8 ps at 441 of 11,388 pins | run 06 |
 | Routing, DRC, LVS | clean | 1 M4 spacing fault; DRC and LVS pass | run 06 |
 | Static IR drop | at most 2% per rail | 9.5% on each rail | run 06 |
 | Cells | at most 100,000; planned about 50,000 placed | 79,865 and 5,194 taps in the final database | run 06 |
@@ -101,9 +102,11 @@ ones and their causes, from run 06:
 - `scan_en` was never repaired after the gate copies were added, which gives the slew
   misses and -229 ps in `shift`; `scan_in[20]` has no port buffer.
 - Static drop of 9.5% on each rail at the reorder register files.
+- Clock-pin slew of 75 ps at gate copies that drive up to 32 flops unbuffered.
+- The configuration gives the scan ports no budget in `func`, which the SDC has (`sdc`).
 - One M4 spacing fault at an index queue macro pin.
 - The `rtl` check leaves 194 registers without a partner; `equiv` and `gatesim` pass.
 - The routed pass predates the RTL change of run 05; at global route that RTL read 32 ps
   worse before repair, which is not explained yet.
 - The placed cell count, about 80,000 with hold buffers, is above the planned 50,000.
-- Clock-pin slew has no own check, because the SDC sets no clock-path slew limit.
+- Clock-pin slew has no own check, because the SDC sets no clock-path slew limit; sign-off's `clocks` check reads it.
