@@ -881,18 +881,22 @@ Outline
 -------
 
 Utilization here is the area of cells and macros over the area of the L. The flow sizes the outline from the
-synthesized netlist at a utilization of 50%, so the L needs (9,311 + 4,659) / 0.5 = 27,940 um2. The notch
-takes 30% of a square bounding box, so the box needs 27,940 / 0.7 = 39,914 um2, a side of 199.8 um, which is
-rounded up to a multiple of 2.16 um (eight rows), 200.88 um. The notch side is 0.5477 x 200.88 = 110.0 um,
-rounded to the nearest multiple, 110.16 um. The notch is then 30.1% of the box, both arms are 90.72 um wide,
-and the L is 28,218 um2, which gives a starting utilization of 13,970 / 28,218 = 49.5%. The plan's box of 194
-um with a 106 um notch was sized on its estimate of 8,500 um2 of cells.
+synthesized netlist at a utilization of 50%, so the L needs (9,470 + 4,659) / 0.5 = 28,257 um2, with the flops
+counted at their scan twins' area. The notch takes 30% of a square bounding box, so the box needs 28,257 / 0.7
+= 40,368 um2, a side of 200.9 um, which is rounded up to a multiple of 2.16 um (eight rows), 203.04 um. The
+notch side is 0.5477 x 203.04 = 111.2 um, rounded to the nearest multiple, 110.16 um. The notch is then 29.4%
+of the box, both arms are 92.88 um wide, and the L is 29,090 um2, which gives a starting utilization of
+14,129 / 29,090 = 48.6%. The routed pass of run 06 was built on the netlist before the gate enable change of
+run 05, whose 9,322 um2 of cells gave a box of 200.88 um with the same notch. The plan's box of 194 um with a
+106 um notch was sized on its estimate of 8,500 um2 of cells.
 
 The die and the core are drawn as L polygons, the core inset by 2.16 um on every edge, so the die is a 205.2
 um box. Global placement still spreads cells into the notch of a polygon core, so a hard placement blockage
-covers the notch. Coordinates in this document are die coordinates. The core box runs from 2.16 um to 203.04
-um, and the inner corner of the core is at (92.88, 92.88). Distances to an edge are to the core edge. The
-corner square is the square from (2.16, 2.16) to (92.88, 92.88) where the arms meet.
+covers the notch. Coordinates in this document are die coordinates of the 200.88 um box of run 06. The core
+box runs from 2.16 um to 203.04 um, and the inner corner of the core is at (92.88, 92.88). Distances to an edge
+are to the core edge. The corner square is the square from (2.16, 2.16) to (92.88, 92.88) where the arms meet.
+With the current netlist's box of 203.04 um the arms are 2.16 um wider, the inner corner lies at (95.04,
+95.04), and coordinates east or north of it move out by 2.16 um.
 
 Sizing status
 -------------
@@ -1085,7 +1089,10 @@ Clock gates come from the ``gsu_clock_gate`` wrapper, an ICGx1 with its test ena
 on the table entries, the reorder bookkeeping and the wide pipeline registers. Before the clock tree is built,
 the flow replaces each gate with ICGx5 copies that drive at most 32 flops within 70 um each, with the same
 clock, enable and test enable, so that no gate has a tree of its own below it and its clock pin arrives close
-to its flops. An entry's gate opens on a
+to its flops. A gate opens on an early condition from flops, never on a ready or a decision of the same
+cycle, and the late term selects at its flops as an ordinary load enable. The table entries follow this rule,
+and so do the R0 and R1 registers, whose gates open on a waiting beat while ``head_free`` and ``r0_ready``
+select at the flops. An entry's gate opens on a
 coarse early enable (a valid group in R3 for its set, or any event for the entry), never on the late merge
 decision.
 

@@ -27,7 +27,6 @@ module gsu_expand #(
 
   localparam int SETS = ENTRIES / 4;
 
-  logic         load;
   logic         stage_clk;
   logic [33:0]  address [8];
   logic [7:0]   fold [8];
@@ -41,7 +40,6 @@ module gsu_expand #(
   end
 
   assign r0_ready = !r1_valid || r1_ready;
-  assign load = r0_valid && r0_ready;
 
   // Split each element address into row and column, and hash the row to its set
   always_comb begin
@@ -64,23 +62,27 @@ module gsu_expand #(
   end
 
   // Gate the stage register, open during reset
+  // The gate opens on a beat in R0 and r0_ready selects at the flops, because it comes
+  // from R2's row grouping, too late for a gate's enable.
   gsu_clock_gate u_stage_gate (
     .clk(clk),
-    .enable(load || rst),
+    .enable(r0_valid || rst),
     .test_enable(scan_en),
     .gclk(stage_clk)
   );
 
   // Check the descriptor and register the beat
   always_ff @(posedge stage_clk) begin
-    r1_op <= r0_desc[34];
-    r1_bad <= (|r0_desc[47:43]) || (|r0_desc[1:0]);
-    r1_tag <= r0_desc[63:48];
-    r1_lane_en <= r0_desc[42:35];
-    r1_row <= row;
-    r1_col <= col;
-    r1_set <= set;
-    r1_data <= r0_data;
+    if (r0_ready || rst) begin
+      r1_op <= r0_desc[34];
+      r1_bad <= (|r0_desc[47:43]) || (|r0_desc[1:0]);
+      r1_tag <= r0_desc[63:48];
+      r1_lane_en <= r0_desc[42:35];
+      r1_row <= row;
+      r1_col <= col;
+      r1_set <= set;
+      r1_data <= r0_data;
+    end
   end
 
 endmodule

@@ -22,7 +22,6 @@ module gsu_ingress (
 
   logic         accept;
   logic         head_free;
-  logic         head_load;
   logic         skid_load;
   logic         skid_valid;
   logic         skid_valid_next;
@@ -37,7 +36,6 @@ module gsu_ingress (
   // or when the head takes the older skid beat in the same cycle.
   assign accept = core_req_valid && core_req_ready;
   assign head_free = !r0_valid || r0_ready;
-  assign head_load = head_free && (skid_valid || accept);
   assign skid_load = accept && (skid_valid || !head_free);
   assign skid_valid_next = skid_load || (skid_valid && !head_free);
 
@@ -64,30 +62,35 @@ module gsu_ingress (
   end
 
   // Gate the wide registers, open during reset
+  // The gates open on a waiting beat and head_free selects at the flops, because r0_ready
+  // comes from R2's row grouping, too late for a gate's enable. A skid load while the head
+  // drains leaves skid_valid low, so that register needs no hold.
   gsu_clock_gate u_head_gate (
     .clk(clk),
-    .enable(head_load || rst),
+    .enable(skid_valid || accept || rst),
     .test_enable(scan_en),
     .gclk(head_clk)
   );
 
   gsu_clock_gate u_skid_gate (
     .clk(clk),
-    .enable(skid_load || rst),
+    .enable((accept && r0_valid) || rst),
     .test_enable(scan_en),
     .gclk(skid_clk)
   );
 
   // Load the head from the skid register first to keep order
   always_ff @(posedge head_clk) begin
-    if (skid_valid) begin
-      r0_desc <= skid_desc;
-      r0_index <= skid_index;
-      r0_data <= skid_data;
-    end else begin
-      r0_desc <= core_req_desc;
-      r0_index <= core_req_index;
-      r0_data <= core_req_data;
+    if (head_free || rst) begin
+      if (skid_valid) begin
+        r0_desc <= skid_desc;
+        r0_index <= skid_index;
+        r0_data <= skid_data;
+      end else begin
+        r0_desc <= core_req_desc;
+        r0_index <= core_req_index;
+        r0_data <= core_req_data;
+      end
     end
   end
 
