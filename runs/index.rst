@@ -2,7 +2,7 @@ Runs
 ====
 
 Each row is one run of the flow; its record is the file named in the first column.
-Setup figures are at SS and hold at FF, in ``func``. A dash means that the run did not reach the stage
+Setup figures are at SS in ``func``; hold is at SS in run 01 and at FF from run 04 on. A dash means that the run did not reach the stage
 that gives the figure.
 
 .. csv-table::
@@ -12,3 +12,5 @@ that gives the figure.
    02_first_placement, fd8050e, placement, -30.4, -5701, -, -, -, -, 53.0%
    03_placement_slvt_repair, 29c7a5c, placement, 1.1, 0, -, -, -, 10033, 52.6%
    04_clock_tree, a20a440, clock tree, -226.3, -71329, -45.3, -, -, -, -
+   05_gate_enable_rtl, 593d38b, clock tree and repair, -41.8, -, 4.0, 0, -, -, 53.9%
+   06_first_routed_pass, 4c111af, sign-off, -41.3, -13080, -3.5, 0, 1, 10839, 55.5%
