@@ -215,6 +215,24 @@ if {$left > 0} {
   error "$left scan input ties still drive a scan flop"
 }
 
+# Buffer each scan input at its pin
+# The ports were buffered before the chains existed, so every scan input would reach its first flop on a bare wire.
+set scan_in_buffers 0
+set microns [$block getDbUnitsPerMicron]
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set net [$port getNet]
+  set box [$port getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_R \
+    -buffer_name "scan_in_buffer_$chain" -location [list [expr {double($x) / $microns}] [expr {double($y) / $microns}]]
+  incr scan_in_buffers
+}
+puts "scan input buffers: $scan_in_buffers"
+detailed_placement
+check_placement -verbose
+
 # Check every scan flop is in a chain
 set unstitched 0
 foreach inst [$block getInsts] {

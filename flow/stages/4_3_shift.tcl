@@ -1,4 +1,4 @@
-# GSU hold repair in scan shift
+# GSU repair in scan shift
 
 source [file dirname [info script]]/finish.tcl
 source [file dirname [info script]]/repair.tcl
@@ -10,6 +10,12 @@ set_placement_rc
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
 report_corner_summary "shift before repair"
+
+# Repair the scan enable tree
+# Func holds scan_en by case analysis, so its tree, loaded further by the gate copies, is repaired only here.
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent {*}$setup_repair_options
+report_corner_summary "shift after scan enable repair"
 
 # Repair hold on the chains and the capture paths that shift opens
 set buffers_before [count_masters *BUF*]
