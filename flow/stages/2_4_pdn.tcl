@@ -22,14 +22,19 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $v6_cut_pitch
 
-# Build each macro's grid from its M4 supply pins up to M5
+# Build each macro's grid from its M4 supply pins up to the M7 straps
+# A macro draws several milliamperes, so its own M6 straps take the current straight up into the M7 straps
+# that cross it. Through the core's M6 straps alone, the walk to the next M7 strap cost up to 4% of drop.
 define_pdn_grid -name sram -macro -cells $macro_masters -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-dict with macro_strap_m5 {
-  add_pdn_stripe -grid sram -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
+foreach {layer strap} [list M5 $macro_strap_m5 M6 $macro_strap_m6] {
+  dict with strap {
+    add_pdn_stripe -grid sram -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+  }
 }
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch $v6_cut_pitch
 
 pdngen
 

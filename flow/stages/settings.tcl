@@ -83,10 +83,16 @@ set pin_plan {
 # Power grid
 set rail_pitch 0.54
 set rail_width 0.018
-set strap_m5 {width 0.12 spacing 0.072 pitch 10.8 offset 2.7}
+
+# M5 at 7.2 um keeps the rails that end at a macro's halo short. At 10.8 um such a rail drew 1.5% of drop.
+set strap_m5 {width 0.12 spacing 0.072 pitch 7.2 offset 2.7}
 set strap_m6 {width 0.288 spacing 0.096 pitch 10.8 offset 2.7}
-set strap_m7 {width 0.544 spacing 0.544 pitch 21.6 offset 5.4}
+
+# M7 of each rail every 5.4 um, so that both rails cross every macro (8.36 um and wider). 0.544 um is the
+# widest M7 that the kit allows.
+set strap_m7 {width 0.544 spacing 2.156 pitch 5.4 offset 1.35}
 set macro_strap_m5 {width 0.12 spacing 0.072 pitch 2.16 offset 0.6}
+set macro_strap_m6 {width 0.288 spacing 0.792 pitch 2.16 offset 0.54}
 
 # V6 cuts at the default pitch break the deck's 45 nm spacing.
 set v6_cut_pitch {0.34 0.08}
