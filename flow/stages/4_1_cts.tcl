@@ -58,9 +58,11 @@ proc split_by_location {points size span} {
 # A gate with hundreds of registers gets a subtree of three or four levels, so its clock pin arrives about 150 ps
 # ahead of its registers, which its enable path cannot afford. Each copy shares the gate's clock, enable and test
 # enable nets, so every register sees the same gated clock. The copies sit at their group's centroid.
+# An ICGx5 copy with 32 registers over 70 um gave 75 ps of clock-pin slew at the typical corner once routed,
+# against sign-off's 60 ps. Groups of 16 within 40 um give 33 ps before routing, which leaves room for the routed wires.
 set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
-set gate_group_size 32
-set gate_group_span [dbu 70.0]
+set gate_group_size 16
+set gate_group_span [dbu 40.0]
 set gate_count 0
 set clone_count 0
 set split_gates {}
@@ -118,43 +120,91 @@ foreach inst [$block getInsts] {
 }
 puts "clock gates: $gate_count, clones added: $clone_count"
 
-# Buffer the enable of each cloned gate beside its driver
-# The copies spread the enable net over the gate's whole register group, beyond the reach of its small driver.
-set enable_buffers 0
-foreach {original copies} $split_gates {
-  foreach pin {ENA} {
-    set net [[$original findITerm $pin] getNet]
-    if {$net == "NULL"} {
-      continue
-    }
-    set x 0
-    set y 0
-    foreach gate $copies {
-      lassign [$gate getLocation] gate_x gate_y
-      set x [expr {$x + $gate_x}]
-      set y [expr {$y + $gate_y}]
-    }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] [$original getName]_[string tolower $pin]_buffer]
-    set buffered [odb::dbNet_create $block [$net getName]_gates]
+# Drive pins from a net through one buffer for each local cluster of them, placed at the cluster's centre
+proc buffer_in_clusters {net terms master name size span} {
+  set block [ord::get_db_block]
+  set points {}
+  foreach term $terms {
+    lappend points [list $term {*}[pin_location $term]]
+  }
+  set index 0
+  foreach cluster [split_by_location $points $size $span] {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_$index]
+    set buffered [odb::dbNet_create $block ${name}_$index]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $buffered
-    foreach gate $copies {
-      [$gate findITerm $pin] disconnect
-      [$gate findITerm $pin] connect $buffered
+    set x 0
+    set y 0
+    foreach point $cluster {
+      [lindex $point 0] disconnect
+      [lindex $point 0] connect $buffered
+      set x [expr {$x + [lindex $point 1]}]
+      set y [expr {$y + [lindex $point 2]}]
     }
-    set x [expr {$x / [llength $copies]}]
-    set y [expr {$y / [llength $copies]}]
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal] && $term != [$buffer findITerm Y]} {
-        lassign [[$term getInst] getLocation] x y
-      }
-    }
-    $buffer setLocation $x $y
+    $buffer setLocation [expr {$x / [llength $cluster]}] [expr {$y / [llength $cluster]}]
     $buffer setPlacementStatus PLACED
-    incr enable_buffers
+    incr index
+  }
+  return $index
+}
+
+# Buffer the enable of each cloned gate beside its driver
+# The copies spread the enable net over the gate's whole register group, beyond the reach of its small driver.
+# A gate with more than 12 copies also gets a buffer at the centre of each cluster of them, because one buffer
+# for up to 64 copies left 330 ps of slew at the slow corner at the farthest enable pins.
+set enable_cluster_size 12
+set enable_cluster_span [dbu 80.0]
+set enable_buffers 0
+foreach {original copies} $split_gates {
+  set net [[$original findITerm ENA] getNet]
+  if {$net == "NULL"} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] [$original getName]_ena_buffer]
+  set buffered [odb::dbNet_create $block [$net getName]_gates]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  set terms {}
+  set x 0
+  set y 0
+  foreach gate $copies {
+    [$gate findITerm ENA] disconnect
+    [$gate findITerm ENA] connect $buffered
+    lappend terms [$gate findITerm ENA]
+    lassign [$gate getLocation] gate_x gate_y
+    set x [expr {$x + $gate_x / [llength $copies]}]
+    set y [expr {$y + $gate_y / [llength $copies]}]
+  }
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      lassign [[$term getInst] getLocation] x y
+    }
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr enable_buffers
+  if {[llength $copies] > $enable_cluster_size} {
+    incr enable_buffers [buffer_in_clusters $buffered $terms BUFx8_ASAP7_75t_L [$original getName]_ena_cluster \
+      $enable_cluster_size $enable_cluster_span]
   }
 }
 puts "clock gate enable buffers: $enable_buffers"
+
+# Buffer the test enable of the copies in local clusters
+# The copies would otherwise hang on a leaf of the scan enable tree and stretch it over their whole register group.
+set test_enable_buffers 0
+foreach {original copies} $split_gates {
+  set net [[$original findITerm SE] getNet]
+  if {$net == "NULL"} {
+    continue
+  }
+  set terms {}
+  foreach gate $copies {
+    lappend terms [$gate findITerm SE]
+  }
+  incr test_enable_buffers [buffer_in_clusters $net $terms BUFx4_ASAP7_75t_L [$original getName]_se_buffer 12 [dbu 80.0]]
+}
+puts "clock gate test enable buffers: $test_enable_buffers"
 
 # Build the trees
 # Only the root nets get a tree, so every clock gate drives its registers directly. Without insertion delay the
