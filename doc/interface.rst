@@ -716,5 +716,10 @@ Integration notes
 * The register handshake needs a ``reg_clk`` period of more than two ``clk`` periods. In ``shift`` both clocks
   run at 5.0 ns, so register accesses are not expected to work there (the specification, section Reset
   scheme).
-* The M7 straps are the block's supply pins. Supply is fed where the base die's M8 straps cross them. The M8
-  pitch is set by the base die, and the block's static-drop analysis states the feed points it assumes.
+* The M7 straps are the block's supply pins: vertical straps 0.544 um wide, one of each rail every 5.4 um.
+  Feed them with horizontal M8 straps in the base die, 1.6 um wide, one of each rail every 10.8 um, VDD
+  centred at y = 2.7 + 10.8k um and VSS at y = 8.1 + 10.8k um in block coordinates, with V7 cuts filling each
+  crossing of like rails. The block's static-drop analysis feeds it at exactly these crossings. At this pitch
+  the block's own drop is about 1.1% of the supply; at 21.6 um it rises to 1.9%, because each reorder register
+  file draws about 10 mA through the straps that cross it, which would leave almost nothing of the 2% limit for
+  the base die. The drop in the base die's own grid comes on top of the block's.

@@ -1060,10 +1060,40 @@ Power
 =====
 
 Rails on M1 and M2 follow the rows, with straps on M5, M6 and M7. The M7 straps are the block's supply pins.
-Each macro gets a grid from its M4 pins to M5. The static drop must stay within 2% on each rail at the
-workload's power, with the macros at 1.5 mW for each ``fakeram7_256x34`` and ``fakeram7_128x64`` and 1.2 mW
-for each ``fakeregfile_64x64``, 19.8 mW for the 14 macros (estimate). Cell power comes from the workload's
-activity. Supply is fed where the base die's M8 straps cross the M7 pins.
+The static drop must stay within 2% on each rail at the workload's power, with the macros at 1.5 mW for each
+``fakeram7_256x34`` and ``fakeram7_128x64`` and 1.2 mW for each ``fakeregfile_64x64`` on top of their Liberty
+power. Cell power comes from the workload's activity. Supply is fed where the base die's M8 straps cross the
+M7 pins, one strap of each rail every 10.8 um (the interface specification, section Integration notes).
+
+.. list-table:: Grid
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Layer
+     - Straps
+     - Reason
+   * - M1, M2
+     - 0.018 um rails on every row
+     - follow the cell rows
+   * - M5
+     - 0.12 um, each rail every 7.2 um
+     - keeps the rails that end at a macro's halo short
+   * - M6
+     - 0.288 um, each rail every 10.8 um
+     -
+   * - M7
+     - 0.544 um, each rail every 5.4 um
+     - both rails cross every macro, and the pins meet every M8 strap
+   * - Macro grid
+     - M5 and M6 every 2.16 um, tied to M4 pins and to M7
+     - takes a macro's current straight up to the M7 straps that cross it
+
+The first routed pass had M7 straps every 21.6 um, macro grids up to M5 only and feed points every 50 um. It
+dropped 9.5% per rail. About 4% was the walk along M7 to the feed points, and about 4% was macro current
+walking along the core's M6 straps to the nearest M7 strap. Sign-off's power list gives each register file
+about 7 mW and each SRAM about 4.5 mW, Liberty power included, so the macros draw most of the current. The
+grid above, rebuilt on that routed layout, dropped 1.08% on VDD and 1.01% on VSS (the run record Power grid
+and timing ECO).
 
 Test
 ====
@@ -1087,9 +1117,11 @@ clock, length, then each flop in order) beside the database for the scan shift s
 
 Clock gates come from the ``gsu_clock_gate`` wrapper, an ICGx1 with its test enable on ``scan_en``. They sit
 on the table entries, the reorder bookkeeping and the wide pipeline registers. Before the clock tree is built,
-the flow replaces each gate with ICGx5 copies that drive at most 32 flops within 70 um each, with the same
+the flow replaces each gate with ICGx5 copies that drive at most 16 flops within 40 um each, with the same
 clock, enable and test enable, so that no gate has a tree of its own below it and its clock pin arrives close
-to its flops. A gate opens on an early condition from flops, never on a ready or a decision of the same
+to its flops. Copies of 32 flops over 70 um gave 75 ps of clock-pin slew at TT, against sign-off's 60 ps. The
+enable reaches the copies through a BUFx12 beside its driver and, for a gate with more than 12 copies, a BUFx8
+at the centre of each cluster of 12. The test enable reaches them through a BUFx4 for each cluster of 12. A gate opens on an early condition from flops, never on a ready or a decision of the same
 cycle, and the late term selects at its flops as an ordinary load enable. The table entries follow this rule,
 and so do the R0 and R1 registers, whose gates open on a waiting beat while ``head_free`` and ``r0_ready``
 select at the flops. An entry's gate opens on a
