@@ -32,5 +32,10 @@ export ASAP7_USE_VT = LVT RVT SLVT
 # Map adders as plain logic and leave ABC's generic pass out, because the
 # kit's full-adder cells and the default mapping miss the clock at this size.
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+export SYNTH_ARGS = -noabc -nofsm
 export ABC_CLOCK_PERIOD_IN_PS = 943
+
+# Keep the RTL's register names and encodings on the flops, so that the
+# sign-off can pair every flop with its register. This needs the state machines
+# left as written and the flop arrays mapped before their words are merged.
+export SYNTH_CANONICALIZE_TCL = $(GSU_ROOT)/flow/synth_names.tcl

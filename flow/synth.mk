@@ -18,8 +18,10 @@ SYNTH_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 .PHONY: synth
 synth: build/gsu/1_synth.v build/gsu/1_synth.sdc
 
-build/gsu/1_synth.v: $(wildcard $(SYNTH_ROOT)/rtl/*.sv) $(SYNTH_ROOT)/flow/config.mk
+# Clear the flow's own results first, because it reruns only on a changed source
+build/gsu/1_synth.v: $(wildcard $(SYNTH_ROOT)/rtl/*.sv) $(SYNTH_ROOT)/flow/config.mk $(SYNTH_ROOT)/flow/synth_names.tcl
 	@echo "Synthesizing gsu through ORFS in $(SYNTH_WORK)"
+	$(SYNTH_ORFS) clean_synth
 	$(SYNTH_ORFS) synth
 	cp $(SYNTH_RESULTS)/1_2_yosys.v $@
 	@echo "Wrote $@"
