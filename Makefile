@@ -68,7 +68,7 @@ ci:
 
 # Whole sign-off: every stage to GDS, the sign-off run, then the project's own checks
 # The own checks run even when the sign-off run fails, so that every figure is there; make still fails.
-signoff: gds
+signoff: gds views
 	@status=0; \
 	$(MAKE) signoff-run || status=1; \
 	$(MAKE) own-checks || status=1; \

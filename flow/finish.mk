@@ -15,12 +15,14 @@ $(eval $(call place_stage,4_2_repair,$(PLACE_RESULTS)/4_1_cts.odb,$(REPAIR_COMMO
 $(eval $(call place_stage,4_3_shift,$(PLACE_RESULTS)/4_2_repair.odb,$(REPAIR_COMMON) $(SHIFT_SDC)))
 $(eval $(call place_stage,5_1_grt,$(PLACE_RESULTS)/4_3_shift.odb,$(REPAIR_COMMON),$(ROUTE_CORES)))
 $(eval $(call place_stage,5_2_route,$(PLACE_RESULTS)/5_1_grt.odb,$(FINISH_COMMON),$(ROUTE_CORES)))
-$(eval $(call place_stage,5_3_fill,$(PLACE_RESULTS)/5_2_route.odb,$(FINISH_COMMON)))
-$(eval $(call place_stage,6_final,$(PLACE_RESULTS)/5_3_fill.odb,$(FINISH_COMMON),$(ROUTE_CORES)))
+$(eval $(call place_stage,5_3_eco,$(PLACE_RESULTS)/5_2_route.odb,$(REPAIR_COMMON),$(ROUTE_CORES)))
+$(eval $(call place_stage,5_4_fill,$(PLACE_RESULTS)/5_3_eco.odb,$(FINISH_COMMON)))
+$(eval $(call place_stage,6_final,$(PLACE_RESULTS)/5_4_fill.odb,$(FINISH_COMMON),$(ROUTE_CORES)))
 
 stitch: 3_5_stitch
 cts: 4_1_cts
 route: 5_2_route
+eco: 5_3_eco
 final: 6_final
 
 # Stream the GDS from the final DEF with the kit's cell layouts
@@ -50,7 +52,19 @@ $(PLACE_RESULTS)/6_final.gds: $(PLACE_RESULTS)/6_final.odb
 
 gds: $(PLACE_RESULTS)/6_final.gds
 
-.PHONY: stitch cts route final gds
+# Write the hand-off views, one corner a session
+VIEWS = $(PLACE_RESULTS)/views
+$(VIEWS)/gsu_%.lib: $(PLACE_RESULTS)/6_final.odb $(PLACE_STAGE_DIR)/6_views.tcl $(FINISH_COMMON)
+	@mkdir -p $(VIEWS) $(PLACE_LOGS)
+	@VIEW_CORNER=$* $(OPENROAD) -no_init -exit $(PLACE_STAGE_DIR)/6_views.tcl > $(PLACE_LOGS)/6_views_$*.log 2>&1 || \
+	  { tail -n 30 $(PLACE_LOGS)/6_views_$*.log; echo "views at $*: FAILED"; exit 1; }
+	@echo "views at $*: done"
+
+views: $(VIEWS)/gsu_slow.lib $(VIEWS)/gsu_fast.lib $(PLACE_RESULTS)/6_final.gds
+	cp $(PLACE_RESULTS)/6_final.gds $(PLACE_RESULTS)/6_final_logic.v $(PLACE_RESULTS)/6_final.spef $(VIEWS)/
+	@ls $(VIEWS)
+
+.PHONY: stitch cts route eco final gds views
 
 # Measure the clock trees of a database (default the final one)
 CLOCK_DB ?= $(PLACE_RESULTS)/6_final.odb

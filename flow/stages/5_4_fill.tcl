@@ -1,7 +1,7 @@
 # GSU filler cells
 
 source [file dirname [info script]]/finish.tcl
-load_finish_stage 5_2_route.odb 1
+load_finish_stage 5_3_eco.odb 1
 
 # Fill with every threshold's fillers, since a gap takes the implant of its neighbours
 set filler_masters {}
@@ -15,4 +15,4 @@ check_placement -verbose
 global_connect
 check_supplies
 
-write_stage 5_3_fill.odb
+write_stage 5_4_fill.odb

@@ -1,7 +1,7 @@
 # GSU final database, netlist and timing
 
 source [file dirname [info script]]/finish.tcl
-load_finish_stage 5_3_fill.odb 1
+load_finish_stage 5_4_fill.odb 1
 set filler_masters {}
 foreach vt $vt_flavors {
   lappend filler_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt

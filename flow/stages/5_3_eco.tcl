@@ -1,0 +1,177 @@
+# GSU threshold swap ECO on the routed database
+
+source [file dirname [info script]]/finish.tcl
+load_finish_stage 5_2_route.odb 1
+set block [ord::get_db_block]
+set_routing_rc
+
+# Extract the routed wires for both corners
+# The SPEF stays valid through the ECO, because a threshold swap changes no wire.
+if {[info exists ::env(ECO_SPEF)]} {
+  set spef $::env(ECO_SPEF)
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set spef [stage_path 5_3_eco.spef]
+  write_spef $spef
+}
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+report_corner_summary "routed, before the ECO"
+report_tns -digits 1
+
+# Name the same cell one threshold faster, or nothing for SLVT
+proc faster_master {name} {
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if {[string match *$from $name]} {
+      set faster [string range $name 0 end-[string length $from]]$to
+      if {[[ord::get_db] findMaster $faster] != "NULL"} {
+        return $faster
+      }
+    }
+  }
+  return {}
+}
+
+# Name the same cell one threshold slower, or nothing for RVT
+proc slower_master {name} {
+  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    if {[string match *$from $name]} {
+      set slower [string range $name 0 end-[string length $from]]$to
+      if {[[ord::get_db] findMaster $slower] != "NULL"} {
+        return $slower
+      }
+    }
+  }
+  return {}
+}
+
+proc slvt_share {} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [$master getType] ne "CORE"} {
+      continue
+    }
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  return [expr {double($slvt) / $cells}]
+}
+
+# Return the names of the swappable cells on the worst path to each failing endpoint
+proc path_cells {delay scene} {
+  set names [dict create]
+  foreach path_end [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max 0] {
+    foreach pin [[$path_end path] pins] {
+      if {[$pin is_top_level_port]} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {![$inst isDoNotTouch]} {
+        dict set names [$inst getName] [get_full_name [[$path_end vertex] pin]]
+      }
+    }
+  }
+  return $names
+}
+
+proc hold_slacks {} {
+  set slacks [dict create]
+  foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max 0] {
+    dict set slacks [get_full_name [[$path_end vertex] pin]] [$path_end slack]
+  }
+  return $slacks
+}
+
+# Swap the data-path cells of every failing setup path one threshold faster, a round at a time
+# The thresholds of one cell share a layout but for the implant layers, so the routed wires stay as they are.
+# A swap that makes a hold path at FF worse than before the ECO is taken back and not tried again. The rounds
+# stop at a fifth of the cells in SLVT, well under the 32% cap.
+set eco_rounds 6
+set eco_slvt_ceiling 0.20
+set hold_before [hold_slacks]
+set original [dict create]
+set held [dict create]
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  set swaps 0
+  dict for {name endpoint} [path_cells max slow] {
+    set inst [$block findInst $name]
+    set faster [faster_master [[$inst getMaster] getName]]
+    if {$faster eq {} || [dict exists $held $name]} {
+      continue
+    }
+    if {![dict exists $original $name]} {
+      dict set original $name [[$inst getMaster] getName]
+    }
+    replace_cell [get_cells $name] $faster
+    incr swaps
+  }
+  set restored 0
+  set hold_now [hold_slacks]
+  dict for {name endpoint} [path_cells min fast] {
+    set slack [sta::time_sta_ui [dict get $hold_now $endpoint]]
+    if {[dict exists $original $name] && ![dict exists $held $name]} {
+      set before 0
+      if {[dict exists $hold_before $endpoint]} {
+        set before [sta::time_sta_ui [dict get $hold_before $endpoint]]
+      }
+      if {$slack < $before - 0.5} {
+        replace_cell [get_cells $name] [dict get $original $name]
+        dict set held $name 1
+        incr restored
+      }
+    }
+  }
+  puts [format "ECO round %d: %d cells swapped faster, %d taken back for hold, SLVT %.1f%% of cells" \
+    $round $swaps $restored [expr {100.0 * [slvt_share]}]]
+  sta::delays_invalid
+  report_corner_summary "ECO round $round"
+  if {$swaps == 0 || [slvt_share] > $eco_slvt_ceiling} {
+    break
+  }
+}
+puts "ECO: [dict size $original] cells swapped, [dict size $held] of them taken back for hold"
+
+# Swap the cells of every failing hold path at FF one threshold slower where setup has room
+# Routed hold can lose about 15 ps against the estimates that hold repair used. A slower threshold mends a few
+# picoseconds a cell without new cells or wires.
+set hold_setup_room 40.0
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  set swaps 0
+  dict for {name endpoint} [path_cells min fast] {
+    set inst [$block findInst $name]
+    set slower [slower_master [[$inst getMaster] getName]]
+    if {$slower eq {}} {
+      continue
+    }
+    set room 1e9
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+      set room [expr {min($room, [get_property $pin slack_max])}]
+    }
+    if {$room > $hold_setup_room} {
+      replace_cell [get_cells $name] $slower
+      incr swaps
+    }
+  }
+  puts "ECO hold round $round: $swaps cells swapped slower"
+  sta::delays_invalid
+  report_corner_summary "ECO hold round $round"
+  if {$swaps == 0} {
+    break
+  }
+}
+# Time the whole design afresh, as the next stage will
+# Incremental timing after the slower swaps once read -711 ps of setup slack that a fresh session did not see.
+sta::delays_invalid
+report_corner_summary "after the ECO"
+report_tns -digits 1
+report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 -format end
+report_checks -path_delay min -scenes fast -group_path_count 5 -endpoint_path_count 1 -format end
+
+write_stage 5_3_eco.odb
