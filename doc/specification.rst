@@ -880,23 +880,22 @@ Macro area
 Outline
 -------
 
-Utilization here is the area of cells and macros over the area of the L. The flow sizes the outline from the
-synthesized netlist at a utilization of 50%, so the L needs (9,470 + 4,659) / 0.5 = 28,257 um2, with the flops
-counted at their scan twins' area. The notch takes 30% of a square bounding box, so the box needs 28,257 / 0.7
-= 40,368 um2, a side of 200.9 um, which is rounded up to a multiple of 2.16 um (eight rows), 203.04 um. The
-notch side is 0.5477 x 203.04 = 111.2 um, rounded to the nearest multiple, 110.16 um. The notch is then 29.4%
-of the box, both arms are 92.88 um wide, and the L is 29,090 um2, which gives a starting utilization of
-14,129 / 29,090 = 48.6%. The routed pass of run 06 was built on the netlist before the gate enable change of
-run 05, whose 9,322 um2 of cells gave a box of 200.88 um with the same notch. The plan's box of 194 um with a
-106 um notch was sized on its estimate of 8,500 um2 of cells.
+Utilization here is the area of cells and macros over the area of the L. The outline is derived from the
+netlist of the frozen RTL (section RTL freeze) at a starting utilization of 50%. Its cells take 9,411 um2, with
+the flops counted at their scan twins' area, and the macros 4,659 um2, so the L needs (9,411 + 4,659) / 0.5 =
+28,140 um2. The notch takes 30% of a square bounding box, so the box needs 28,140 / 0.7 = 40,200 um2, a side of
+200.5 um, which is rounded up to a multiple of 2.16 um (eight rows), 200.88 um. The notch side is 0.5477 x
+200.88 = 110.0 um, rounded to the nearest multiple, 110.16 um. The notch is then 30.1% of the box, both arms are
+90.72 um wide, and the L is 28,218 um2, which gives a starting utilization of 14,070 / 28,218 = 49.9%. With the
+2.16 um margin on every edge, the die is a 205.2 um box (42,107 um2) with a 110.16 um notch, and its L covers
+29,972 um2. The die's bounding box, 42,107 um2, is the outline goal on ``die_area_um2``. The plan's box of 194
+um with a 106 um notch was sized on its estimate of 8,500 um2 of cells.
 
 The die and the core are drawn as L polygons, the core inset by 2.16 um on every edge, so the die is a 205.2
 um box. Global placement still spreads cells into the notch of a polygon core, so a hard placement blockage
-covers the notch. Coordinates in this document are die coordinates of the 200.88 um box of run 06. The core
-box runs from 2.16 um to 203.04 um, and the inner corner of the core is at (92.88, 92.88). Distances to an edge
-are to the core edge. The corner square is the square from (2.16, 2.16) to (92.88, 92.88) where the arms meet.
-With the current netlist's box of 203.04 um the arms are 2.16 um wider, the inner corner lies at (95.04,
-95.04), and coordinates east or north of it move out by 2.16 um.
+covers the notch. Coordinates in this document are die coordinates. The core box runs from 2.16 um to 203.04
+um, and the inner corner of the core is at (92.88, 92.88). Distances to an edge are to the core edge. The
+corner square is the square from (2.16, 2.16) to (92.88, 92.88) where the arms meet.
 
 Sizing status
 -------------
@@ -1208,6 +1207,15 @@ The logic cells are RVT and are kept from repair. The flops have their data and 
 scan enable on ``scan_en``. The groups are placed after global placement and before scan stitching and clock
 tree synthesis, so their flops join the chains and the ``clk`` tree. The two groups nearest the register
 domain's flops hold ``reg_clk`` flops instead.
+
+RTL freeze
+==========
+
+The RTL of the A stepping is frozen at commit 593d38b, the last change to ``rtl/``. That change opened the
+head-of-pipeline clock gates on a waiting beat after the clock tree showed them 190 to 230 ps short (the run
+record Early enables for the head-of-pipeline clock gates). The outline in section Outline is derived from this RTL's
+netlist. Any later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, and
+goes through the bench, coverage, mutants and a routed run before it lands.
 
 B stepping
 ==========
