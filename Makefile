@@ -74,8 +74,9 @@ signoff: gds views
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
+# Write the run's figures to runs/signoff.csv, which the next run's record check compares against
 signoff-run:
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/gsu
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --record --out build/signoff/gsu
 
 own-checks: $(PLACE_RESULTS)/6_final.odb
 	@status=0; \
