@@ -1,22 +1,26 @@
 # GSU threshold swap ECO on the routed database
 
-source [file dirname [info script]]/finish.tcl
+set stage_dir [file dirname [info script]]
+source $stage_dir/finish.tcl
 load_finish_stage 5_2_route.odb 1
 set block [ord::get_db_block]
 set_routing_rc
 
-# Extract the routed wires for both corners
-# The SPEF stays valid through the ECO, because a threshold swap changes no wire.
+# Extract the routed wires in a session of their own
+# extract_parasitics drops the router's patches from the database it runs on, and a database written after it
+# lost 16 M2 shapes in the GDS. The SPEF stays valid through the ECO, because a threshold swap changes no wire.
 if {[info exists ::env(ECO_SPEF)]} {
   set spef $::env(ECO_SPEF)
 } else {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   set spef [stage_path 5_3_eco.spef]
-  write_spef $spef
+  exec env EXTRACT_DB=5_2_route.odb EXTRACT_SPEF=5_3_eco.spef \
+    openroad -no_init -exit [file join $stage_dir extract.tcl] >@ stdout 2>@ stderr
 }
 read_spef -corner slow $spef
 read_spef -corner fast $spef
+
+# Read the constraints again, so that the port budgets count from the extracted clock arrival
+read_sdc $::env(PLACE_SDC)
 report_corner_summary "routed, before the ECO"
 report_tns -digits 1
 

@@ -8,6 +8,19 @@ foreach vt $vt_flavors {
 }
 set_routing_rc
 
+# Rename each net that shares an instance's name
+# Yosys reads a netlist into one namespace and stops at such a pair. The gate copies' enable buffers and their
+# output nets were created under one name.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] != "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "nets renamed apart from instances: $renamed"
+
 # Write the views the GDS and sign-off read
 write_stage 6_final.odb
 write_def [stage_path 6_final.def]
@@ -20,6 +33,9 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef [stage_path 6_final.spef]
 read_spef -corner slow [stage_path 6_final.spef]
 read_spef -corner fast [stage_path 6_final.spef]
+
+# Read the constraints again, so that the port budgets count from the extracted clock arrival
+read_sdc $::env(PLACE_SDC)
 report_corner_summary "final"
 report_tns -digits 1
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
