@@ -1112,7 +1112,8 @@ count from west to east, and each chain runs north up the western half of its st
 eastern half, so that it starts and ends near the scan pins on the south edge. Each scan flop's SI takes the
 previous flop's QN, so every stage of a chain inverts, and a chain of odd length returns the scan-in stream
 inverted. A chain never ends on a synchronizer's first stage, and the stage writes the chain list (chain,
-clock, length, then each flop in order) beside the database for the scan shift simulation.
+clock, length, then each flop in order) beside the database for the scan shift simulation. Each scan input
+reaches its first flop through a buffer at its pin.
 
 Clock gates come from the ``gsu_clock_gate`` wrapper, an ICGx1 with its test enable on ``scan_en``. They sit
 on the table entries, the reorder bookkeeping and the wide pipeline registers. Before the clock tree is built,

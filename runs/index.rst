@@ -14,3 +14,4 @@ that gives the figure.
    04_clock_tree, a20a440, clock tree, -226.3, -71329, -45.3, -, -, -, -
    05_gate_enable_rtl, 593d38b, clock tree and repair, -41.8, -, 4.0, 0, -, -, 53.9%
    06_first_routed_pass, 4c111af, sign-off, -41.3, -13080, -3.5, 0, 1, 10839, 55.5%
+   07_power_grid_and_eco, d180b53, sign-off, 3.2, 0, 0.5, 0, 1, 11058, 56.2%
