@@ -66,7 +66,7 @@ Verilog, KLayout and, for `make model` only, Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing test: `signoff run signoff/gsu.toml --only lock,design,bench,mutants,coverage`, synthesis, the own stages through timing-driven placement and scan stitching (which stop on an illegal or unplanned macro, an untapped row or an unconnected supply pin), `signoff run --early` on the placed database (which fails on an unconstrained endpoint or an SDC name that matches nothing), the floorplan and scan check, the four-state reset simulation and the scan shift simulation, each with its failing cases. `.ci/run` installs the packages and calls it; on 15 cores it took 33 minutes at commit 8cc8b87. |
+| `make ci` | The landing test: `signoff run signoff/gsu.toml --only lock,design,bench,mutants,coverage`, synthesis, the own stages through timing-driven placement and scan stitching (which stop on an illegal or unplanned macro, an untapped row or an unconnected supply pin), `signoff run --early` on the placed database (which fails on an unconstrained endpoint or an SDC name that matches nothing), the floorplan and scan check, the four-state reset simulation and the scan shift simulation, each with its failing cases. `.ci/run` installs the packages and calls it; on 15 cores it took 23 minutes at commit ceb09b3. |
 | `make signoff` | Every stage to GDS and the hand-off views, then the whole `signoff run` with `--record` (report in `build/signoff/gsu/`, figures in `runs/signoff.csv`) and the own checks on the final database: floorplan and scan, clock report and its failing case, scan shift simulation of the final netlist, reset simulation. In run 07 the stages took 1 h 45 min, the sign-off run 36 min and the own checks 10 min on 15 cores. It fails while anything is open. |
 | `make bench`, `make mutants`, `make coverage` | Single sign-off checks on the RTL. |
 | `make synth` | ORFS synthesis to `build/gsu/1_synth.v`. |
