@@ -78,3 +78,9 @@ min = 1000
 [[goal]]
 figure = "bench_max_drain_latency_cycles"
 max = 12
+
+# Outline at 50% starting utilization of the frozen netlist: a 205.2 um square
+# bounding box (42,107.04 um2) with its north-east notch left to the channel controller
+[[goal]]
+figure = "die_area_um2"
+max = 42108
