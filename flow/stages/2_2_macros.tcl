@@ -46,7 +46,7 @@ puts "index queue: [llength $queues]"
 set index 0
 foreach queue $queues {
   put_macro $queue $queue_x $queue_y [planned_orientation fakeram7_128x64 $index]
-  set queue_y [expr {$queue_y + [snap_up $queue_h $track_step]}]
+  set queue_y [expr {$queue_y + [snap_up [expr {$queue_h + $stack_gap}] $track_step]}]
   incr index
 }
 
@@ -58,7 +58,7 @@ puts "reorder: [llength $reorders]"
 set index 0
 foreach reorder $reorders {
   put_macro $reorder [expr {$core_llx + $edge_clearance}] $reorder_y [planned_orientation fakeregfile_64x64 $index]
-  set reorder_y [expr {$reorder_y + [snap_up $reorder_h $track_step]}]
+  set reorder_y [expr {$reorder_y + [snap_up [expr {$reorder_h + $stack_gap}] $track_step]}]
   incr index
 }
 
@@ -111,6 +111,31 @@ foreach inst $macros {
     if {[$box xMin] < [$o xMax] && [$box xMax] > [$o xMin] && [$box yMin] < [$o yMax] && [$box yMax] > [$o yMin]} {
       puts "ERROR [$inst getName] overlaps [$other getName]"
       incr faults
+    }
+  }
+}
+
+# Check each macro's signal pins against every other macro's edge
+foreach inst $macros {
+  foreach term [$inst getITerms] {
+    if {[[$term getMTerm] getSigType] != "SIGNAL"} {
+      continue
+    }
+    lassign [$term getAvgXY] found pin_x pin_y
+    if {!$found} {
+      continue
+    }
+    foreach other $macros {
+      if {$other == $inst} {
+        continue
+      }
+      set o [$other getBBox]
+      set dx [expr {max([$o xMin] - $pin_x, $pin_x - [$o xMax], 0)}]
+      set dy [expr {max([$o yMin] - $pin_y, $pin_y - [$o yMax], 0)}]
+      if {[um [expr {max($dx, $dy)}]] < $stack_gap - 0.001} {
+        puts "ERROR [$inst getName]/[[$term getMTerm] getName] is [format %.3f [um [expr {max($dx, $dy)}]]] um from [$other getName]"
+        incr faults
+      }
     }
   }
 }

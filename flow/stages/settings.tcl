@@ -56,6 +56,11 @@ set corner_keepout 10.0
 set edge_clearance 10.0
 set bank_channel 10.0
 set queue_channel 25.0
+
+# Stacked macros stand apart, so that a pin next to the stack's seam is not boxed in by the neighbour's edge.
+# Runs 06 and 07 left an M4 spacing fault at the index queue seam, where the upper macro's rdata[0] met the lower
+# macro's edge. Two halos keep the seam free of rows.
+set stack_gap 4.0
 set hold_buffers_per_pin 5
 set hold_buffer_master BUFx2_ASAP7_75t_R
 
