@@ -190,21 +190,153 @@ foreach {original copies} $split_gates {
 }
 puts "clock gate enable buffers: $enable_buffers"
 
-# Buffer the test enable of the copies in local clusters
-# The copies would otherwise hang on a leaf of the scan enable tree and stretch it over their whole register group.
-set test_enable_buffers 0
-foreach {original copies} $split_gates {
-  set net [[$original findITerm SE] getNet]
-  if {$net == "NULL"} {
-    continue
+# Rebuild the scan enable tree
+# Design repair in placement left the scan enable on a chain of buffers, each driving a stretch of scan flops and
+# the next, about 20 deep. The chain's buffers are removed and every test enable pin, clock gate copies included,
+# is regrouped by location into a tree of the same depth to every load.
+set port_buffer {}
+foreach term [[[$block findBTerm $scan_enable_port] getNet] getITerms] {
+  if {[string match BUF* [[[$term getInst] getMaster] getName]]} {
+    set port_buffer [$term getInst]
   }
-  set terms {}
-  foreach gate $copies {
-    lappend terms [$gate findITerm SE]
-  }
-  incr test_enable_buffers [buffer_in_clusters $net $terms BUFx4_ASAP7_75t_L [$original getName]_se_buffer 12 [dbu 80.0]]
 }
-puts "clock gate test enable buffers: $test_enable_buffers"
+if {$port_buffer == {}} {
+  error "no buffer on the $scan_enable_port port"
+}
+set scan_enable_net [[$port_buffer findITerm Y] getNet]
+
+# Collect the loads behind the port buffer and the buffers between
+proc scan_enable_loads {net} {
+  set loads {}
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      continue
+    }
+    set inst [$term getInst]
+    if {[string match BUF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+      lappend ::scan_enable_old_buffers $inst
+      lappend loads {*}[scan_enable_loads [[$inst findITerm Y] getNet]]
+    } else {
+      lappend loads $term
+    }
+  }
+  return $loads
+}
+set scan_enable_old_buffers {}
+set scan_enable_points {}
+foreach term [scan_enable_loads $scan_enable_net] {
+  lappend scan_enable_points [list $term {*}[pin_location $term]]
+}
+
+# Remove the old buffers and their nets
+foreach point $scan_enable_points {
+  [lindex $point 0] disconnect
+}
+foreach inst $scan_enable_old_buffers {
+  set net [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+puts "scan enable loads: [llength $scan_enable_points], old buffers removed: [llength $scan_enable_old_buffers]"
+
+# Group the loads by location, level by level from the leaves up
+# A root at the port would reach the near loads through 30 um of wire and the far corner through 250 um. Every
+# buffer sits at its group's centroid instead, and the port buffer drives the root through a wire that all loads share.
+# The upper levels take groups of four, which keeps their nets short. The extra level is wanted, because scan_en is
+# also budgeted from reg_clk, whose tree arrives about 175 ps ahead of clk's, so hold at clk flops needs about 190 ps
+# through the tree at the fast corner.
+set scan_enable_levels {32 40.0 16 120.0 4 200.0 4 1000.0 4 1000.0}
+set scan_enable_buffers {}
+set level 0
+foreach {size span} $scan_enable_levels {
+  if {[llength $scan_enable_points] == 1 && $level > 0} {
+    break
+  }
+  incr level
+  set next_points {}
+  set index 0
+  foreach group [split_by_location $scan_enable_points $size [dbu $span]] {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] scan_enable_level${level}_$index]
+    set net [odb::dbNet_create $block scan_enable_level${level}_$index]
+    [$buffer findITerm Y] connect $net
+    set x 0
+    set y 0
+    foreach point $group {
+      [lindex $point 0] connect $net
+      set x [expr {$x + [lindex $point 1]}]
+      set y [expr {$y + [lindex $point 2]}]
+    }
+    set x [expr {$x / [llength $group]}]
+    set y [expr {$y / [llength $group]}]
+    $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] $y
+    $buffer setPlacementStatus PLACED
+    lappend scan_enable_buffers $buffer
+    lappend next_points [list [$buffer findITerm A] $x $y]
+    incr index
+  }
+  puts "scan enable level $level: $index buffers"
+  set scan_enable_points $next_points
+}
+if {[llength $scan_enable_points] != 1} {
+  error "scan enable tree ends in [llength $scan_enable_points] buffers"
+}
+[lindex $scan_enable_points 0 0] connect $scan_enable_net
+
+# Size every tree buffer for the slew at its pins at the slow corner
+# Func holds scan_en by case analysis, which stops timing on the tree, so the port is released while sizing.
+# Buffers are moved down the ladder as well as up, so that light and heavy groups see about the same stage delay.
+set scan_enable_ladder {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L \
+  BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set scan_enable_slew {40.0 70.0}
+unset_case_analysis [get_ports $scan_enable_port]
+$port_buffer swapMaster [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+for {set pass 1} {$pass <= 6} {incr pass} {
+  estimate_parasitics -placement
+  set changes {}
+  set worst 0.0
+  foreach buffer [list $port_buffer {*}$scan_enable_buffers] {
+    set slew 0.0
+    foreach term [[[$buffer findITerm Y] getNet] getITerms] {
+      set pin [sta::find_pin [[$term getInst] getName]/[[$term getMTerm] getName]]
+      set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    set worst [expr {max($worst, $slew)}]
+    set step [lsearch $scan_enable_ladder [[$buffer getMaster] getName]]
+    if {$slew > [lindex $scan_enable_slew 1] && $step < [llength $scan_enable_ladder] - 1} {
+      lappend changes $buffer [lindex $scan_enable_ladder [expr {$step + 1}]]
+    } elseif {$slew < [lindex $scan_enable_slew 0] && $step > 0} {
+      lappend changes $buffer [lindex $scan_enable_ladder [expr {$step - 1}]]
+    }
+  }
+
+  # Resize only after every slew is read, since a swap drops the estimated wires of the nets it touches
+  foreach {buffer master} $changes {
+    $buffer swapMaster [[ord::get_db] findMaster $master]
+  }
+  puts [format "scan enable sizing pass %d: worst slew %.1f ps, %d buffers resized" $pass $worst [expr {[llength $changes] / 2}]]
+  if {$changes == {}} {
+    break
+  }
+}
+set_case_analysis 0 [get_ports $scan_enable_port]
+set counts [dict create]
+foreach buffer $scan_enable_buffers {
+  dict incr counts [[$buffer getMaster] getName]
+}
+puts "scan enable tree buffers: $counts, port buffer [[$port_buffer getMaster] getName]"
+
+# Keep later repair from rebuffering the tree
+# Repair in placement strung the old tree into a chain of 20 buffers. The tree's buffers and its inner nets are
+# fixed from here on. The leaf nets stay open, so that hold repair in shift can pad a single load.
+foreach buffer [list $port_buffer {*}$scan_enable_buffers] {
+  $buffer setDoNotTouch 1
+}
+foreach buffer $scan_enable_buffers {
+  set input_net [[$buffer findITerm A] getNet]
+  if {$input_net != "NULL" && $input_net != $scan_enable_net} {
+    $input_net setDoNotTouch 1
+  }
+}
 
 # Build the trees
 # Only the root nets get a tree, so every clock gate drives its registers directly. Without insertion delay the
@@ -327,40 +459,13 @@ proc mean_arrival {pins} {
   return [expr {$total / $count}]
 }
 
-# Balance the gated branches, the free leaf clusters and the SRAMs against the free registers
-# The tree builder puts the clock gates on a tree of their own and balances it only coarsely against the register
-# tree. Each group (the registers behind a gate or a free leaf buffer, or an SRAM) gets delay buffers ahead of its
-# driver when early, and loses one or moves its gate one level up when late, until it lies within half a delay
-# buffer of the target. The target sits above the free registers' mean, since a late group can seldom be made
-# earlier. Buffers are added by odb, since insert_buffer on a net with a single load leaves the parasitics
-# inconsistent (EST-0104).
-set_propagated_clock [all_clocks]
-set free_pins {}
-foreach leaf [leaf_buffers [[$block findBTerm clk] getNet]] {
-  lappend free_pins {*}[register_pins [[$leaf findITerm Y] getNet]]
-}
-set gates {}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend gates $inst [register_pins [[$inst findITerm GCLK] getNet]]
-  }
-}
-
-# Free leaf clusters and SRAM buffers are trimmed the same way
-foreach leaf [leaf_buffers [[$block findBTerm clk] getNet]] {
-  lappend gates $leaf [register_pins [[$leaf findITerm Y] getNet]]
-}
-foreach inst [$block getInsts] {
-  if {[string match clkbuf_macro_* [$inst getName]]} {
-    set pins {}
-    foreach term [[[$inst findITerm Y] getNet] getITerms] {
-      if {![$term isOutputSignal]} {
-        lappend pins "[[$term getInst] getName]/[[$term getMTerm] getName]"
-      }
-    }
-    lappend gates $inst $pins
-  }
-}
+# Repair long clock wires and legalize before balancing
+# Run 07 balanced ahead of both, and they moved the groups by up to 50 ps, so that the routed tree spread 82 ps.
+estimate_parasitics -placement
+repair_clock_nets
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+estimate_parasitics -placement
 
 proc net_driver {net} {
   foreach term [$net getITerms] {
@@ -377,6 +482,94 @@ proc clock_input {inst} {
     set pin [$inst findITerm A]
   }
   return $pin
+}
+
+# Give the registers on an inner tree net a leaf buffer of their own
+# The tree builder leaves a few registers on nets that also feed the next level. They arrive a buffer early, and
+# a delay ahead of their driver would move the whole subtree.
+set split_index 0
+foreach leaf [leaf_buffers [[$block findBTerm clk] getNet]] {
+  set net [[$leaf findITerm Y] getNet]
+  set registers {}
+  set feeds_tree 0
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      continue
+    }
+    set master [[[$term getInst] getMaster] getName]
+    if {[string match *DFF* $master] || [string match SDF* $master]} {
+      lappend registers $term
+    } else {
+      set feeds_tree 1
+    }
+  }
+  if {!$feeds_tree || $registers == {}} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tree_buffer] clkbuf_split_$split_index]
+  set split_net [odb::dbNet_create $block clknet_split_$split_index]
+  $split_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $split_net
+  lassign [pin_location [lindex $registers 0]] x y
+  foreach term $registers {
+    $term disconnect
+    $term connect $split_net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr split_index
+}
+puts "registers split off inner tree nets: $split_index buffers"
+if {$split_index > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Balance every register group, the SRAMs and the clock gates' groups to one target
+# A group is the registers behind a clock gate copy or a free leaf buffer, or an SRAM on its own buffer. An early
+# group gets a chain of delay buffers ahead of its driver, built from the three thresholds of BUFx2, so that the
+# chain's delay comes within a few picoseconds of what the group lacks. The target is the latest group mean, since a
+# late group can seldom be made earlier, and run 07, which aimed at the free registers' mean, left gated groups
+# 26 ps late. It stays within 20 ps of the 98th percentile, so that one odd group cannot delay all the others. Buffers are added by odb, since insert_buffer on a net with a single load leaves
+# the parasitics inconsistent (EST-0104).
+set_propagated_clock [all_clocks]
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst [register_pins [[$inst findITerm GCLK] getNet]]
+  }
+}
+foreach leaf [leaf_buffers [[$block findBTerm clk] getNet]] {
+  lappend gates $leaf [register_pins [[$leaf findITerm Y] getNet]]
+}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_macro_* [$inst getName]]} {
+    set pins {}
+    foreach term [[[$inst findITerm Y] getNet] getITerms] {
+      if {![$term isOutputSignal]} {
+        lappend pins "[[$term getInst] getName]/[[$term getMTerm] getName]"
+      }
+    }
+    lappend gates $inst $pins
+  }
+}
+puts "clock groups to balance: [expr {[llength $gates] / 2}]"
+
+# Delay buffers directly ahead of a group's driver, from the top
+proc delay_chain {gate} {
+  set chain {}
+  set pin [clock_input $gate]
+  while {1} {
+    set net [$pin getNet]
+    set driver [net_driver $net]
+    if {$driver == {} || ![string match clkbuf_delay_* [$driver getName]] || [llength [$net getITerms]] != 2} {
+      break
+    }
+    set chain [linsert $chain 0 $driver]
+    set pin [$driver findITerm A]
+  }
+  return $chain
 }
 
 proc add_delay_buffer {gate master} {
@@ -396,49 +589,52 @@ proc add_delay_buffer {gate master} {
   incr ::delay_index
 }
 
-# Take away the delay buffer right ahead of a gate, if it drives the gate alone
-proc remove_delay_buffer {gate} {
-  set clock_pin [clock_input $gate]
-  set net [$clock_pin getNet]
-  set driver [net_driver $net]
-  if {$driver == {} || ![string match clkbuf_delay_* [$driver getName]] || [llength [$net getITerms]] != 2} {
-    return 0
+proc remove_chain {gate chain} {
+  if {$chain == {}} {
+    return
   }
-  set upper [[$driver findITerm A] getNet]
+  set clock_pin [clock_input $gate]
+  set upper [[[lindex $chain 0] findITerm A] getNet]
   $clock_pin disconnect
-  odb::dbInst_destroy $driver
-  odb::dbNet_destroy $net
+  foreach buffer $chain {
+    set net [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
   $clock_pin connect $upper
-  return 1
 }
 
-proc add_delay {gate delay} {
-  set count 0
-  foreach {master step} $::delay_cells {
-    while {$delay > $step / 2} {
-      add_delay_buffer $gate $master
-      set delay [expr {$delay - $step}]
-      incr count
+# Pick the mix of delay cells, at most four, whose delay comes nearest to the wanted one, fewest cells on a tie
+proc best_mix {wanted} {
+  set best {}
+  set best_error 1e9
+  lassign $::delay_cells slow_master slow_step mid_master mid_step fast_master fast_step
+  for {set total 0} {$total <= 4} {incr total} {
+    for {set slow 0} {$slow <= $total} {incr slow} {
+      for {set mid 0} {$mid <= $total - $slow} {incr mid} {
+        set fast [expr {$total - $slow - $mid}]
+        set error [expr {abs($wanted - $slow * $slow_step - $mid * $mid_step - $fast * $fast_step)}]
+        if {$error < $best_error - 0.5} {
+          set best_error $error
+          set best [concat [lrepeat $slow $slow_master] [lrepeat $mid $mid_master] [lrepeat $fast $fast_master]]
+        }
+      }
     }
   }
-  return $count
+  return $best
 }
 
-# Delay cell with its delay at the slow corner driving one gate, in ps, measured again in every pass
-set delay_cells {BUFx2_ASAP7_75t_L 25.0}
+# Delay cells with their delay at the slow corner driving one load, in ps, measured again in every pass
+set delay_cells {BUFx2_ASAP7_75t_R 32.0 BUFx2_ASAP7_75t_L 26.0 BUFx2_ASAP7_75t_SL 20.0}
 set upper_loads 12
-
-# Aim above the free registers' mean, since a late group can seldom be made earlier
-set target_shift 12.0
+set balance_tolerance 4.0
+set target_percentile 0.98
+set target_reach 20.0
 set delay_index 0
 
-# Trim the gated groups with delay buffers
-for {set pass 1} {$pass <= 4} {incr pass} {
+for {set pass 1} {$pass <= 5} {incr pass} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
-  if {$pass == 1} {
-    set target [expr {[mean_arrival $free_pins] + $target_shift}]
-  }
 
   # Measure the delay cells already placed
   set measured [dict create]
@@ -457,21 +653,37 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     lappend calibrated $master $delay
   }
   set delay_cells $calibrated
-  set balance_tolerance [expr {[lindex $delay_cells end] / 2}]
-  set added 0
-  set removed 0
-  set moved 0
-  set offsets {}
+
+  # Measure every group and set the target once
+  set means {}
   foreach {gate pins} $gates {
-    set offset [expr {[mean_arrival $pins] - $target}]
+    lappend means [mean_arrival $pins]
+  }
+  if {$pass == 1} {
+    set sorted [lsort -real $means]
+    set target [expr {min([lindex $sorted end], \
+      [lindex $sorted [expr {int($target_percentile * ([llength $sorted] - 1))}]] + $target_reach)}]
+  }
+  set offsets {}
+  set changed 0
+  set moved 0
+  foreach {gate pins} $gates mean $means {
+    set offset [expr {$mean - $target}]
     lappend offsets $offset
-    if {$offset < -$balance_tolerance} {
-      incr added [add_delay $gate [expr {-$offset}]]
-    } elseif {$offset > $balance_tolerance && ![remove_delay_buffer $gate]} {
-      set clock_pin [$gate findITerm CLK]
-      if {$clock_pin == "NULL"} {
-        continue
-      }
+    if {abs($offset) <= $balance_tolerance} {
+      continue
+    }
+    set chain [delay_chain $gate]
+    set chain_delay 0.0
+    if {$chain != {}} {
+      set chain_delay [expr {[mean_arrival [list "[$gate getName]/[[[clock_input $gate] getMTerm] getName]"]] - \
+        [mean_arrival [list "[[lindex $chain 0] getName]/A"]]}]
+    }
+    set wanted [expr {$chain_delay - $offset}]
+
+    # Move a late group without delay cells one level up
+    if {$wanted < -$balance_tolerance && $chain == {}} {
+      set clock_pin [clock_input $gate]
       set driver [net_driver [$clock_pin getNet]]
       if {$driver != {} && [string match clkbuf* [$driver getName]]} {
         set upper [[$driver findITerm A] getNet]
@@ -481,23 +693,43 @@ for {set pass 1} {$pass <= 4} {incr pass} {
           incr moved
         }
       }
-    } elseif {$offset > $balance_tolerance} {
-      incr removed
+      continue
     }
+    set mix [best_mix [expr {max($wanted, 0.0)}]]
+    set current {}
+    foreach buffer $chain {
+      lappend current [[$buffer getMaster] getName]
+    }
+    if {[lsort $mix] eq [lsort $current]} {
+      continue
+    }
+    remove_chain $gate $chain
+    foreach master $mix {
+      add_delay_buffer $gate $master
+    }
+    incr changed
   }
   puts "delay cells: $delay_cells"
-  puts [format "balance pass %d: free flops at %.1f ps, gates from %+.1f to %+.1f ps, %d delay buffers added, %d removed, %d gates moved up" \
-    $pass $target [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $added $removed $moved]
-  if {$added == 0 && $removed == 0 && $moved == 0} {
+  puts [format "balance pass %d: target %.1f ps, groups from %+.1f to %+.1f ps, %d chains rebuilt, %d groups moved up" \
+    $pass $target [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $changed $moved]
+  if {$changed == 0 && $moved == 0} {
     break
   }
+  detailed_placement
 }
-
-# Repair long clock wires and legalize
-estimate_parasitics -placement
-repair_clock_nets
-set_placement_padding -global -left 0 -right 0
-detailed_placement
+set counts [dict create]
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_delay_* [$inst getName]]} {
+    dict incr counts [[$inst getMaster] getName]
+  }
+}
+puts "delay buffers: $counts"
+foreach {gate pins} $gates offset $offsets {
+  if {$offset > $balance_tolerance} {
+    puts [format "late group: %s (%s), %d sinks, %+.1f ps" [$gate getName] [[$gate getMaster] getName] \
+      [llength $pins] $offset]
+  }
+}
 check_placement -verbose
 estimate_parasitics -placement
 
@@ -529,6 +761,17 @@ dict for {master count} $counts {
   puts "clock cells $master: $count"
 }
 
+# Connect supplies with the scan enable tree released for a moment, since global_connect skips fixed cells
+set fixed {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend fixed $inst
+    $inst setDoNotTouch 0
+  }
+}
 global_connect
+foreach inst $fixed {
+  $inst setDoNotTouch 1
+}
 check_supplies
 write_stage 4_1_cts.odb

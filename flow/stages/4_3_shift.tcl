@@ -11,8 +11,21 @@ set_dont_use $dont_use_cells
 estimate_parasitics -placement
 report_corner_summary "shift before repair"
 
-# Repair the scan enable tree
-# Func holds scan_en by case analysis, so its tree, loaded further by the gate copies, is repaired only here.
+# Fix the scan enable's port net and root net as well as its tree
+# Hold repair otherwise tries to pad the whole tree at the port, which it cannot do past the fixed root buffer
+# (RSZ-3009), and a pad there would delay every load. Short branches get their pads at the leaves.
+set block [ord::get_db_block]
+set port_net [[$block findBTerm $scan_enable_port] getNet]
+$port_net setDoNotTouch 1
+foreach term [$port_net getITerms] {
+  set root_net [[[$term getInst] findITerm Y] getNet]
+  if {$root_net != "NULL"} {
+    $root_net setDoNotTouch 1
+  }
+}
+
+# Repair slew and setup in shift
+# Func holds scan_en by case analysis, so the test enable's leaf nets are repaired only here.
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent {*}$setup_repair_options
 report_corner_summary "shift after scan enable repair"
