@@ -66,17 +66,37 @@ proc slvt_share {} {
   return [expr {double($slvt) / $cells}]
 }
 
-# Return the names of the swappable cells on the worst path to each failing endpoint
+# Aim past zero, because the B stepping's reroute moves neighbouring wires and no later step can swap a cell
+set eco_setup_target 12.0
+set eco_hold_target 7.0
+
+# Whether a cell drives a clock net
+# Run 07 swapped 32 tree buffers and 6 clock gate copies to SLVT on launch paths, which moved their groups up to
+# 30 ps earlier and took the routed skew from the tree's 50 ps to 82 ps.
+proc drives_clock {inst} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return 1
+  }
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] != "NULL" && [[$term getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Return the names of the swappable data-path cells on the worst path to each endpoint short of the target
 proc path_cells {delay scene} {
+  set target [expr {$delay eq "max" ? $::eco_setup_target : $::eco_hold_target}]
   set names [dict create]
   foreach path_end [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 100000 \
-      -endpoint_path_count 1 -slack_max 0] {
+      -endpoint_path_count 1 -slack_max $target] {
     foreach pin [[$path_end path] pins] {
       if {[$pin is_top_level_port]} {
         continue
       }
       set inst [sta::sta_to_db_inst [$pin instance]]
-      if {![$inst isDoNotTouch]} {
+      if {![$inst isDoNotTouch] && ![drives_clock $inst]} {
         dict set names [$inst getName] [get_full_name [[$path_end vertex] pin]]
       }
     }
@@ -87,7 +107,7 @@ proc path_cells {delay scene} {
 proc hold_slacks {} {
   set slacks [dict create]
   foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 100000 \
-      -endpoint_path_count 1 -slack_max 0] {
+      -endpoint_path_count 1 -slack_max $::eco_hold_target] {
     dict set slacks [get_full_name [[$path_end vertex] pin]] [$path_end slack]
   }
   return $slacks
@@ -121,7 +141,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   dict for {name endpoint} [path_cells min fast] {
     set slack [sta::time_sta_ui [dict get $hold_now $endpoint]]
     if {[dict exists $original $name] && ![dict exists $held $name]} {
-      set before 0
+      set before $::eco_hold_target
       if {[dict exists $hold_before $endpoint]} {
         set before [sta::time_sta_ui [dict get $hold_before $endpoint]]
       }

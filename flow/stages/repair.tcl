@@ -2,7 +2,10 @@
 
 # Hold repair aims past zero because sign-off extracts the routed wires and reads each corner alone.
 set hold_margin 10
-set setup_margin 0
+
+# Setup repair aims 10 ps past zero too, since the threshold ECO on the routed database is the last step that can
+# mend setup, and the B stepping's reroute moves neighbouring wires.
+set setup_margin 10
 set repair_tns_percent 10
 set hold_buffer_percent 10
 
