@@ -60,7 +60,13 @@ $(VIEWS)/gsu_%.lib: $(PLACE_RESULTS)/6_final.odb $(PLACE_STAGE_DIR)/6_views.tcl 
 	  { tail -n 30 $(PLACE_LOGS)/6_views_$*.log; echo "views at $*: FAILED"; exit 1; }
 	@echo "views at $*: done"
 
-views: $(VIEWS)/gsu_slow.lib $(VIEWS)/gsu_fast.lib $(PLACE_RESULTS)/6_final.gds
+$(VIEWS)/gsu_shift.sdc: $(PLACE_RESULTS)/6_final.odb $(PLACE_STAGE_DIR)/6_views.tcl $(FINISH_COMMON) $(SHIFT_SDC)
+	@mkdir -p $(VIEWS) $(PLACE_LOGS)
+	@VIEW_CORNER=shift $(OPENROAD) -no_init -exit $(PLACE_STAGE_DIR)/6_views.tcl > $(PLACE_LOGS)/6_views_shift.log 2>&1 || \
+	  { tail -n 30 $(PLACE_LOGS)/6_views_shift.log; echo "shift constraints: FAILED"; exit 1; }
+	@echo "shift constraints: done"
+
+views: $(VIEWS)/gsu_slow.lib $(VIEWS)/gsu_fast.lib $(VIEWS)/gsu_shift.sdc $(PLACE_RESULTS)/6_final.gds
 	cp $(PLACE_RESULTS)/6_final.gds $(PLACE_RESULTS)/6_final_logic.v $(PLACE_RESULTS)/6_final.spef $(VIEWS)/
 	@ls $(VIEWS)
 
