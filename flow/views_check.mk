@@ -1,0 +1,55 @@
+# GSU hand-off view read-back
+
+# VIEWS_DIR names a stepping's views folder, and its routed database sits one folder up.
+# The targets build nothing: a missing view or database fails the check.
+VIEWS_DIR ?= build/gsu/views
+VIEWS_DB ?= $(patsubst %/views,%,$(VIEWS_DIR))/6_final.odb
+VIEWS_CHECK_OUT ?= build/viewcheck/$(notdir $(patsubst %/views,%,$(VIEWS_DIR)))
+VIEWS_CHECK_THREADS := 2
+VIEWS_CASE = tests/cases/views_setup_shifted.py
+OPENROAD ?= openroad
+PYTHON_EXE ?= python3
+
+# Time the routed block's ports at one corner, then read the views back against it
+# Arguments: corner, output folder, and a Liberty to read in place of the view's own
+define read_views
+	@mkdir -p $(2)
+	@echo "check-views: $(1) corner, routed block"
+	@NUM_CORES=$(VIEWS_CHECK_THREADS) VIEWS_SIDE=block VIEWS_CORNER=$(1) VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) \
+	  VIEWS_OUT=$(2) $(OPENROAD) -no_init -threads $(VIEWS_CHECK_THREADS) -exit scripts/read_views.tcl \
+	  > $(2)/block_$(1).log 2>&1 || { tail -n 20 $(2)/block_$(1).log; echo "check-views: FAIL the block could not be timed"; exit 1; }
+	@echo "check-views: $(1) corner, views through the top wrapper"
+	@VIEWS_SIDE=views VIEWS_CORNER=$(1) VIEWS_DIR=$(VIEWS_DIR) VIEWS_OUT=$(2) VIEWS_LIB=$(3) \
+	  $(OPENROAD) -no_init -threads $(VIEWS_CHECK_THREADS) -exit scripts/read_views.tcl > $(2)/views_$(1).log 2>&1; \
+	  echo $$? > $(2)/views_$(1).status
+	@grep -v "^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components" $(2)/views_$(1).log
+endef
+
+# Read each corner's Liberty and the abstract back, and fail on a difference from the block
+check-views:
+	$(call read_views,slow,$(VIEWS_CHECK_OUT))
+	$(call read_views,fast,$(VIEWS_CHECK_OUT))
+	@for corner in slow fast; do \
+	  if [ "$$(cat $(VIEWS_CHECK_OUT)/views_$$corner.status)" != 0 ] || \
+	     ! grep -q "^read_views: PASS at the $$corner corner" $(VIEWS_CHECK_OUT)/views_$$corner.log; then \
+	    echo "check-views: FAIL at the $$corner corner, see $(VIEWS_CHECK_OUT)/views_$$corner.log"; status=1; \
+	  fi; \
+	done; \
+	if [ -n "$$status" ]; then exit 1; fi; \
+	echo "check-views: pass on $(VIEWS_DIR)"
+
+# Show that the check catches one setup arc shifted in a copy of the slow Liberty
+VIEWS_BAD_OUT = $(VIEWS_CHECK_OUT)/bad
+check-views-bad:
+	@mkdir -p $(VIEWS_BAD_OUT)
+	$(PYTHON_EXE) $(VIEWS_CASE) $(VIEWS_DIR)/gsu_slow.lib $(VIEWS_BAD_OUT)/gsu_slow_shifted.lib
+	$(call read_views,slow,$(VIEWS_BAD_OUT),$(VIEWS_BAD_OUT)/gsu_slow_shifted.lib)
+	@expected=$$(sed -n 's/^# Expected failure: *//p' $(VIEWS_CASE)); \
+	if [ "$$(cat $(VIEWS_BAD_OUT)/views_slow.status)" = 0 ]; then \
+	  echo "check-views-bad: the check passed a shifted arc"; exit 1; fi; \
+	if ! grep -q "^$$expected: " $(VIEWS_BAD_OUT)/mismatches_slow.txt; then \
+	  echo "check-views-bad: the check did not report $$expected"; exit 1; fi; \
+	grep "^$$expected: " $(VIEWS_BAD_OUT)/mismatches_slow.txt; \
+	echo "check-views-bad: failed as expected"
+
+.PHONY: check-views check-views-bad
