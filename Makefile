@@ -6,8 +6,8 @@ export PDK_ROOT ?= /opt/pdk
 CONFIG := signoff/gsu.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: all ci bench mutants coverage early model unit signoff signoff-run own-checks check-floorplan check-floorplan-bad \
-  check-reset check-reset-bad check-scan check-scan-bad clean
+.PHONY: all ci bench mutants coverage early model unit signoff signoff-run signoff-run-b views-b own-checks own-checks-b check-floorplan check-floorplan-bad \
+  check-reset check-reset-bad check-scan check-scan-bad picture clean
 
 all: ci
 
@@ -15,6 +15,12 @@ all: ci
 include flow/synth.mk
 include flow/place.mk
 include flow/finish.mk
+
+# B stepping: patched sources and synthesis, the metal-only ECO, and the view read-back of both steppings
+include eco/b_stepping.mk
+include flow/respin.mk
+include flow/views_check.mk
+CONFIG_B := signoff/gsu_b.toml
 
 # Function checks on the RTL
 bench:
@@ -57,6 +63,8 @@ check-scan-bad: 3_5_stitch
 # Landing checks, in the order of the README
 ci:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/ci
+	$(MAKE) gsu_b_sources
+	signoff run $(CONFIG_B) -j $(SIGNOFF_CORES) --only design --out build/signoff/ci_b
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) early
@@ -66,17 +74,40 @@ ci:
 	$(MAKE) check-reset-bad
 	$(MAKE) -j 2 check-scan check-scan-bad
 
-# Whole sign-off: every stage to GDS, the sign-off run, then the project's own checks
-# The own checks run even when the sign-off run fails, so that every figure is there; make still fails.
-signoff: gds views
+# Whole sign-off of both steppings: every stage to GDS, the B stepping's ECO, the views, both sign-off runs,
+# then the project's own checks
+# The own checks run even when a sign-off run fails, so that every figure is there; make still fails.
+signoff: gds views gsu_b_synth respin views-b
 	@status=0; \
 	$(MAKE) signoff-run || status=1; \
+	$(MAKE) signoff-run-b || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) own-checks-b || status=1; \
 	exit $$status
 
 # Write the run's figures to runs/signoff.csv, which the next run's record check compares against
 signoff-run:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --record --out build/signoff/gsu
+
+signoff-run-b:
+	signoff run $(CONFIG_B) -j $(SIGNOFF_CORES) --out build/signoff/gsu_b
+
+# Hand-off views of the B stepping, written as the A stepping's are
+VIEWS_B = $(RESPIN_RESULTS)/views
+$(VIEWS_B)/gsu_%.lib: $(RESPIN_RESULTS)/6_final.odb $(PLACE_STAGE_DIR)/6_views.tcl $(FINISH_COMMON)
+	@mkdir -p $(VIEWS_B) $(RESPIN_LOGS)
+	@PLACE_RESULTS=$(RESPIN_RESULTS) VIEW_CORNER=$* $(OPENROAD) -no_init -exit $(PLACE_STAGE_DIR)/6_views.tcl \
+	  > $(RESPIN_LOGS)/6_views_$*.log 2>&1 || { tail -n 30 $(RESPIN_LOGS)/6_views_$*.log; echo "B views at $*: FAILED"; exit 1; }
+	@echo "B views at $*: done"
+
+$(VIEWS_B)/gsu_shift.sdc: $(RESPIN_RESULTS)/6_final.odb $(PLACE_STAGE_DIR)/6_views.tcl $(FINISH_COMMON) $(SHIFT_SDC)
+	@mkdir -p $(VIEWS_B) $(RESPIN_LOGS)
+	@PLACE_RESULTS=$(RESPIN_RESULTS) VIEW_CORNER=shift $(OPENROAD) -no_init -exit $(PLACE_STAGE_DIR)/6_views.tcl \
+	  > $(RESPIN_LOGS)/6_views_shift.log 2>&1 || { tail -n 30 $(RESPIN_LOGS)/6_views_shift.log; echo "B shift constraints: FAILED"; exit 1; }
+
+views-b: $(VIEWS_B)/gsu_slow.lib $(VIEWS_B)/gsu_fast.lib $(VIEWS_B)/gsu_shift.sdc $(RESPIN_RESULTS)/6_final.gds
+	cp $(RESPIN_RESULTS)/6_final.gds $(RESPIN_RESULTS)/6_final_logic.v $(RESPIN_RESULTS)/6_final.spef $(VIEWS_B)/
+	@ls $(VIEWS_B)
 
 own-checks: $(PLACE_RESULTS)/6_final.odb
 	@status=0; \
@@ -85,7 +116,25 @@ own-checks: $(PLACE_RESULTS)/6_final.odb
 	$(MAKE) clock-report-bad || status=1; \
 	$(MAKE) check-scan SCAN_NETLIST=$(PLACE_RESULTS)/6_final.v || status=1; \
 	$(MAKE) check-reset check-reset-bad || status=1; \
+	$(MAKE) check-views check-views-bad || status=1; \
 	exit $$status
+
+# Own checks of the B stepping: spare gates per change and the XOR below M1, each with its failing case, the
+# clock report and scan shift of the B layout, and the read-back of its views
+own-checks-b: $(RESPIN_RESULTS)/6_final.odb
+	@status=0; \
+	$(MAKE) respin-checks || status=1; \
+	CLOCK_DB=$(RESPIN_RESULTS)/6_final.odb GSU_SPEF_SLOW=$(RESPIN_RESULTS)/6_final.spef \
+	  GSU_SPEF_FAST=$(RESPIN_RESULTS)/6_final.spef $(MAKE) clock-report || status=1; \
+	$(MAKE) check-scan SCAN_NETLIST=$(RESPIN_RESULTS)/6_final.v || status=1; \
+	$(MAKE) check-views VIEWS_DIR=$(VIEWS_B) || status=1; \
+	exit $$status
+
+# Floorplan picture of the README, from the database with the power grid
+picture: 2_4_pdn
+	GSU_DB=$(PLACE_RESULTS)/2_4_pdn.odb GSU_FLOORPLAN=$(PLACE_RESULTS)/floorplan.txt \
+	  $(OPENROAD) -no_init -exit scripts/floorplan_picture.tcl
+	$(PYTHON_EXE) scripts/floorplan_picture.py $(PLACE_RESULTS)/floorplan.txt doc/floorplan.png
 
 clean:
 	rm -rf build/gsu build/signoff
