@@ -634,6 +634,43 @@ within three ``reg_clk`` edges of the earliest change that a ``clk`` reset can m
 wait catches a word that the reset cleared or tore during its capture. Without it, a reset arriving with the
 acknowledge toggle would be acknowledged as good.
 
+Clock tree
+==========
+
+The tree builder buffers only the two root nets, with BUFx12 and sink clusters of at most 30 pins within 30
+um. Every clock gate copy is a sink of the ``clk`` tree and drives its flops directly. The SRAM clock pins are
+taken off the tree before it is built and hung afterwards on a buffer of their own beside the pins, driven
+from the net that feeds the nearest leaf buffer, because the tree builder would otherwise give them a tree of
+their own, balanced apart from the flops that talk to them.
+
+A group is the flops behind one clock gate copy or one free leaf buffer, or one SRAM. After the long clock
+wires are repaired and the tree is legalized, each group is brought to the latest group's mean arrival at SS
+with a chain of delay buffers ahead of its driver. The chains mix the three thresholds of BUFx2 (about 31, 23
+and 20 ps each as loaded), so a chain comes within 4 ps of what its group lacks. Flops that the tree builder
+left on an inner net, next to the buffers of the level below, first get a leaf buffer of their own. The
+balance is measured again after each legalization, until no chain changes.
+
+The threshold ECO on the routed database never swaps a cell that drives a clock net. In run 07 it moved 32
+tree buffers and 6 gate copies to SLVT on launch paths, which made their groups up to 30 ps early and took the
+routed skew from about 50 ps to 82 ps.
+
+.. list-table:: Clock tree limits, measured by the project's clock report
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Limit
+     - Reason
+   * - Skew over the flops of one clock, at SS and at FF
+     - 47 ps
+     - 5% of the ``clk`` period, the skew that sign-off allows port registers around the mean arrival
+   * - Latest flop clock pin
+     - 400 ps
+     - With 5% derates each way, a tenth of the insertion turns into skew in every check
+   * - SRAM clock pin against its 32 nearest flops
+     - 30 ps
+     - About one more hold buffer per SRAM input
+
 Registers
 =========
 
@@ -779,6 +816,16 @@ pins. In ``shift`` the scan data ports have 2.0 ns outside (40% of the 5.0 ns pe
 and ``scan_en`` has 2.5 ns, against ``clk`` for chains 0 to 22 and ``reg_clk`` for chain 23. That leaves
 2.97 ns for the first and last flop of each chain and 2.47 ns for the ``scan_en`` tree. ``scan_mode`` is
 constant in each mode and has no budget.
+
+Closing margins
+---------------
+
+The A stepping closes with at least 10 ps of setup slack and 5 ps of hold slack in every mode and corner at
+sign-off. The B stepping can neither resize, swap nor add a cell, and its reroute moves the wires next to the
+nets it touches, so its slack can only be what the A layout leaves. Repair after the clock tree aims 10 ps past
+zero for setup and 10 ps for hold at the estimates, and the threshold ECO on the routed database aims at 12 ps
+of setup and 7 ps of hold on the extracted wires, 2 ps above the sign-off margins for the difference between
+the flow's timing and sign-off's.
 
 Area and outline
 ================
@@ -968,11 +1015,11 @@ edge.
    * - Index queue 0 and 1
      - MY
      - 51.16 to 67.88
-     - 102.91 to 146.11
+     - 102.91 to 150.14
    * - Reorder buffer 0 to 3
      - MY
      - 12.16 to 20.52
-     - 2.16 to 114.26
+     - 2.16 to 126.21
 
 In R0 a macro's pins face west. Every macro is placed in R0 or mirrored (MY) so that its pins face the logic.
 Banks pair as MY and R0 facing each other across their shared channel, and the index-queue and reorder
@@ -990,8 +1037,14 @@ the banks, so no single stage carries the whole distance.
 
 The index-queue stack starts 10 um above the inner corner, outside the keep-out, and stands 25 um west of the
 notch's west edge, clear of the 15 um band of the channel interface flops. The plan had two reorder stacks. As
-placed the four macros form one stack, 112.1 um tall, and the south edge is free from x = 20.52 to the bank
+placed the four macros form one stack, 124.0 um tall, and the south edge is free from x = 20.52 to the bank
 row.
+
+Macros in a stack stand 4.03 um apart, two halos rounded up to the M4 track, so that no row lies between them.
+Stacked with no gap, the index queue left one M4 spacing fault in runs 06 and 07 at the seam, where the lower
+macro's edge met the wire into the upper macro's ``rdata[0]`` pin. The macro stage checks that every signal
+pin of a macro lies at least 4 um from every other macro. The bank pairs stand back to back with no gap, since
+their backs carry no pins, and their pins face 10 um channels.
 
 Macros abut the core edge or keep 10 um from it. Each channel between macros must hold at least five hold
 buffers for each input pin in it. A bank pair's channel leaves 6 um of rows between the 2 um macro halos,
@@ -1121,12 +1174,28 @@ the flow replaces each gate with ICGx5 copies that drive at most 16 flops within
 clock, enable and test enable, so that no gate has a tree of its own below it and its clock pin arrives close
 to its flops. Copies of 32 flops over 70 um gave 75 ps of clock-pin slew at TT, against sign-off's 60 ps. The
 enable reaches the copies through a BUFx12 beside its driver and, for a gate with more than 12 copies, a BUFx8
-at the centre of each cluster of 12. The test enable reaches them through a BUFx4 for each cluster of 12. A gate opens on an early condition from flops, never on a ready or a decision of the same
+at the centre of each cluster of 12. A gate opens on an early condition from flops, never on a ready or a decision of the same
 cycle, and the late term selects at its flops as an ordinary load enable. The table entries follow this rule,
 and so do the R0 and R1 registers, whose gates open on a waiting beat while ``head_free`` and ``r0_ready``
 select at the flops. An entry's gate opens on a
 coarse early enable (a valid group in R3 for its set, or any event for the entry), never on the late merge
 decision.
+
+Scan enable tree
+----------------
+
+``scan_en`` reaches 12,109 pins: the SE pin of every scan flop and of every clock gate copy. The clock tree
+stage removes whatever buffers placement put on it and builds a tree by location, from the leaves up: groups
+of at most 32 pins within 40 um, then 16 within 120 um, then groups of four, five levels in all. Each buffer
+sits at its group's centre and is sized from BUFx4 to BUFx24 for a slew between 40 and 70 ps at SS. The tree's
+buffers and inner nets are then fixed, so no later repair can string it into a chain again. Placement repair
+had built it as a chain of about 20 buffers, and shift repair put 16 hold buffers at its root, which left
+shift setup 334 ps short and 61 test enable pins over the slew limit (run 07).
+
+``scan_en`` is budgeted against both clocks in ``shift``. Against ``reg_clk``, whose tree arrives about 175 ps
+before ``clk``'s, hold at the ``clk`` flops needs that much delay through the tree. The five levels give it at
+every leaf, so no hold buffer sits in front of the whole tree. The leaf nets stay open to hold repair, which
+pads single pins where a branch is short.
 
 Spares
 ======
@@ -1223,23 +1292,30 @@ B stepping
 
 Both changes are designed in now, and each stays within 30 gates.
 
-(a) An element that matches a pending scatter entry in WRITE_ISSUED stalls its beat instead of merging. The
-    write-issued merge term goes through one kit cell, ``u_wi_merge_gate`` (AND2x2_ASAP7_75t_SL), whose second
-    input is driven by ``u_wi_merge_tie`` (TIEHIx1_ASAP7_75t_SL), and the final merge OR uses its output. The
-    respin moves that input to a spare tie-low cell, which turns the hit into a stall and adds no delay to the
-    R3 loop.
-(b) A sticky ``STATUS`` bit, cleared by writing 1, is set when a row closes on a full index queue. The respin
-    turns a spare scan flop on the ``clk`` tree into the bit, and uses spare gates for its set from
-    ``close_on_full``, its hold and clear, and one input on the bit-2 read path, about seven cells. The clear
-    term already exists in the A stepping as one kept kit cell, ``u_regs.u_status_clear_gate``
-    (AND2x2_ASAP7_75t_R, the ``STATUS`` write strobe and write data bit 2), whose output is unloaded. No A
-    logic reads write data bit 2, so without that cell synthesis would remove the bit's request and access
-    flops, and the respin would have no copy of it on ``clk``.
+(a) A scatter group that hits a WRITE_ISSUED scatter entry of its row no longer merges. It stalls until the
+    entry is FREE and then allocates a new entry, as section Ordering rules gives. The write-issued merge term
+    goes through one kit cell, ``u_wi_merge_gate`` (AND2x2_ASAP7_75t_SL), whose second input is driven by
+    ``u_wi_merge_tie`` (TIEHIx1_ASAP7_75t_SL), and the final merge OR uses its output. The respin moves that
+    input to a spare tie-low cell, which turns the hit into a stall and adds no delay to the R3 loop. In the B
+    RTL the gate stays and ``u_wi_merge_tie`` is a TIELOx1_ASAP7_75t_SL, so the B netlist keeps the A
+    netlist's cells for the term.
+(b) ``STATUS`` bit 2 (``closed_full``) is a sticky bit, set when a row closes on a full index queue and cleared
+    by writing 1 to it. It resets to 0, and the A stepping reads 0 there. It is set by the registered
+    close-on-full strobe of ``gsu_regs`` (``event_q[3]``, the strobe that ``CLOSED_FULL`` counts), and a set
+    wins over a clear in the same cycle, as for bits 0 and 1. The respin turns a spare scan flop on the
+    ``clk`` tree into the bit, and uses spare gates for its set from ``close_on_full``, its hold and clear,
+    and one input on the bit-2 read path, about seven cells. The clear term already exists in the A stepping
+    as one kept kit cell, ``u_regs.u_status_clear_gate`` (AND2x2_ASAP7_75t_R, the ``STATUS`` write strobe and
+    write data bit 2), whose output is unloaded. No A logic reads write data bit 2, so without that cell
+    synthesis would remove the bit's request and access flops, and the respin would have no copy of it on
+    ``clk``. The B RTL clears the bit through the same cell.
 
 The ECO script reads the routed A database, rewires spare cells only, reroutes the touched nets with the base
 layers frozen, and writes the B database and GDS. No instance is added, removed, resized or moved, and nothing
 below M1 changes. ``gsu_b`` uses the same limits with a frozen table (placement, base layers, pins, outline).
 Its RTL is the A RTL with the patch in ``eco/`` applied to a copy, and the respin must be equivalent to it.
+``make gsu_b_sources`` writes the patched copies of the RTL and testbench to ``build/gsu_b``, and ``make
+gsu_b_synth`` synthesizes the B RTL with the settings of the A stepping.
 
 Protocol models
 ===============
