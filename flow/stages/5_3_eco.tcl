@@ -122,49 +122,55 @@ set eco_slvt_ceiling 0.20
 set hold_before [hold_slacks]
 set original [dict create]
 set held [dict create]
-for {set round 1} {$round <= $eco_rounds} {incr round} {
-  set swaps 0
-  dict for {name endpoint} [path_cells max slow] {
-    set inst [$block findInst $name]
-    set faster [faster_master [[$inst getMaster] getName]]
-    if {$faster eq {} || [dict exists $held $name]} {
-      continue
-    }
-    if {![dict exists $original $name]} {
-      dict set original $name [[$inst getMaster] getName]
-    }
-    replace_cell [get_cells $name] $faster
-    incr swaps
-  }
-  set restored 0
-  set hold_now [hold_slacks]
-  dict for {name endpoint} [path_cells min fast] {
-    set slack [sta::time_sta_ui [dict get $hold_now $endpoint]]
-    if {[dict exists $original $name] && ![dict exists $held $name]} {
-      set before $::eco_hold_target
-      if {[dict exists $hold_before $endpoint]} {
-        set before [sta::time_sta_ui [dict get $hold_before $endpoint]]
+set slowed [dict create]
+proc setup_rounds {phase} {
+  global eco_rounds eco_slvt_ceiling hold_before original held slowed block
+  for {set round 1} {$round <= $eco_rounds} {incr round} {
+    set swaps 0
+    dict for {name endpoint} [path_cells max slow] {
+      set inst [$block findInst $name]
+      set faster [faster_master [[$inst getMaster] getName]]
+      if {$faster eq {} || [dict exists $held $name] || [dict exists $slowed $name]} {
+        continue
       }
-      if {$slack < $before - 0.5} {
-        replace_cell [get_cells $name] [dict get $original $name]
-        dict set held $name 1
-        incr restored
+      if {![dict exists $original $name]} {
+        dict set original $name [[$inst getMaster] getName]
+      }
+      replace_cell [get_cells $name] $faster
+      incr swaps
+    }
+    set restored 0
+    set hold_now [hold_slacks]
+    dict for {name endpoint} [path_cells min fast] {
+      set slack [sta::time_sta_ui [dict get $hold_now $endpoint]]
+      if {[dict exists $original $name] && ![dict exists $held $name]} {
+        set before $::eco_hold_target
+        if {[dict exists $hold_before $endpoint]} {
+          set before [sta::time_sta_ui [dict get $hold_before $endpoint]]
+        }
+        if {$slack < $before - 0.5} {
+          replace_cell [get_cells $name] [dict get $original $name]
+          dict set held $name 1
+          incr restored
+        }
       }
     }
-  }
-  puts [format "ECO round %d: %d cells swapped faster, %d taken back for hold, SLVT %.1f%% of cells" \
-    $round $swaps $restored [expr {100.0 * [slvt_share]}]]
-  sta::delays_invalid
-  report_corner_summary "ECO round $round"
-  if {$swaps == 0 || [slvt_share] > $eco_slvt_ceiling} {
-    break
+    puts [format "ECO %s round %d: %d cells swapped faster, %d taken back for hold, SLVT %.1f%% of cells" \
+      $phase $round $swaps $restored [expr {100.0 * [slvt_share]}]]
+    sta::delays_invalid
+    report_corner_summary "ECO $phase round $round"
+    if {$swaps == 0 || [slvt_share] > $eco_slvt_ceiling} {
+      break
+    }
   }
 }
+setup_rounds setup
 puts "ECO: [dict size $original] cells swapped, [dict size $held] of them taken back for hold"
 
 # Swap the cells of every failing hold path at FF one threshold slower where setup has room
 # Routed hold can lose about 15 ps against the estimates that hold repair used. A slower threshold mends a few
-# picoseconds a cell without new cells or wires.
+# picoseconds a cell without new cells or wires. The room is read at every pin of the cell, because a slower
+# flop also needs more setup time at its own D pin.
 set hold_setup_room 40.0
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set swaps 0
@@ -175,11 +181,15 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       continue
     }
     set room 1e9
-    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
-      set room [expr {min($room, [get_property $pin slack_max])}]
+    foreach pin [get_pins -of_objects [get_cells $name]] {
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && $slack ne "INF"} {
+        set room [expr {min($room, $slack)}]
+      }
     }
     if {$room > $hold_setup_room} {
       replace_cell [get_cells $name] $slower
+      dict set slowed $name 1
       incr swaps
     }
   }
@@ -190,6 +200,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     break
   }
 }
+
+# Mend what the slower cells took from setup, leaving those cells alone
+sta::delays_invalid
+setup_rounds "setup after hold"
+
 # Time the whole design afresh, as the next stage will
 # Incremental timing after the slower swaps once read -711 ps of setup slack that a fresh session did not see.
 sta::delays_invalid
