@@ -16,7 +16,8 @@ $(eval $(call place_stage,4_3_shift,$(PLACE_RESULTS)/4_2_repair.odb,$(REPAIR_COM
 $(eval $(call place_stage,5_1_grt,$(PLACE_RESULTS)/4_3_shift.odb,$(REPAIR_COMMON),$(ROUTE_CORES)))
 $(eval $(call place_stage,5_2_route,$(PLACE_RESULTS)/5_1_grt.odb,$(FINISH_COMMON),$(ROUTE_CORES)))
 $(eval $(call place_stage,5_3_eco,$(PLACE_RESULTS)/5_2_route.odb,$(REPAIR_COMMON) $(PLACE_STAGE_DIR)/extract.tcl,$(ROUTE_CORES)))
-$(eval $(call place_stage,5_4_fill,$(PLACE_RESULTS)/5_3_eco.odb,$(FINISH_COMMON)))
+$(eval $(call place_stage,5_3_shift,$(PLACE_RESULTS)/5_3_eco.odb,$(FINISH_COMMON) $(SHIFT_SDC),$(ROUTE_CORES)))
+$(eval $(call place_stage,5_4_fill,$(PLACE_RESULTS)/5_3_shift.odb,$(FINISH_COMMON)))
 $(eval $(call place_stage,6_final,$(PLACE_RESULTS)/5_4_fill.odb,$(FINISH_COMMON),$(ROUTE_CORES)))
 
 stitch: 3_5_stitch

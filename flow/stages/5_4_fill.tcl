@@ -1,7 +1,7 @@
 # GSU filler cells
 
 source [file dirname [info script]]/finish.tcl
-load_finish_stage 5_3_eco.odb 1
+load_finish_stage 5_3_shift.odb 1
 
 # Fill with every threshold's fillers, since a gap takes the implant of its neighbours
 set filler_masters {}
