@@ -29,14 +29,7 @@ read_db [stage_path 6_final.odb]
 set ::clock_tree_built 1
 read_spef [stage_path 6_final.spef]
 
-# Write the functional constraints and the abstract once
-if {$corner eq "slow"} {
-  read_sdc $::env(PLACE_SDC)
-  write_sdc [stage_path views/gsu_func.sdc]
-  write_abstract_lef -bloat_occupied_layers [stage_path views/gsu.lef]
-}
-
-# Read the constraints again without the port driving cells
+# Read the constraints without the port driving cells
 # The top drives each port with its own cell, and a model that counted the SDC's driver too reads every arc from
 # the clock pins about 17 ps slow at SS and hides hold misses at the top. set_drive 0 leaves the driving cell in
 # place, so the command is skipped while the file is read.
@@ -47,3 +40,11 @@ rename set_driving_cell {}
 rename set_driving_cell_kept set_driving_cell
 write_timing_model -library_name gsu_$corner -cell_name gsu [stage_path views/gsu_$corner.lib]
 puts "wrote [stage_path views/gsu_$corner.lib]"
+
+# Write the functional constraints and the abstract once, with the drivers read again
+# read_sdc adds to what is loaded, so the model above is written before the drivers come back.
+if {$corner eq "slow"} {
+  read_sdc $::env(PLACE_SDC)
+  write_sdc [stage_path views/gsu_func.sdc]
+  write_abstract_lef -bloat_occupied_layers [stage_path views/gsu.lef]
+}
