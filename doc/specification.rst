@@ -825,7 +825,9 @@ sign-off. The B stepping can neither resize, swap nor add a cell, and its rerout
 nets it touches, so its slack can only be what the A layout leaves. Repair after the clock tree aims 10 ps past
 zero for setup and 10 ps for hold at the estimates, and the threshold ECO on the routed database aims at 12 ps
 of setup and 7 ps of hold on the extracted wires, 2 ps above the sign-off margins for the difference between
-the flow's timing and sign-off's.
+the flow's timing and sign-off's. The B stepping's ECO, tried on run 07's routed layout, rerouted 22 nets and
+left the worst setup and hold in ``func`` where they were (+3.2 ps at SS, +0.5 ps at FF, the flow's own
+timing with each stepping's SPEF), so no margin beyond these is kept.
 
 Area and outline
 ================
@@ -947,27 +949,35 @@ corner square is the square from (2.16, 2.16) to (92.88, 92.88) where the arms m
 Sizing status
 -------------
 
-.. list-table:: Placed at 16 entries (the run record First placement at ENTRIES = 16)
+.. list-table:: Placed at 16 entries (run 08)
    :header-rows: 1
    :widths: 40 30 30
 
    * - Item
      - Target
-     - Placed
-   * - Cells
+     - Result
+   * - Cells, timing-driven placement
      - about 50,000, at most 100,000
-     - 71,842
-   * - Utilization over the L
+     - 71,473
+   * - Cells, routed
+     - about 50,000, at most 100,000
+     - 82,964
+   * - Utilization over the L, routed
      - 48% to 62%
-     - 53.0%
-   * - SLVT share of cells
+     - 57.1%
+   * - SLVT share of cells, routed
      - at most 32%
-     - 9.9%
+     - 12.3%
 
-Placement added 10% to the synthesized count rather than the assumed 20%, which leaves 16 the nearest value.
-The placed design holds about 72,000 cells against the planned 50,000, 44% more, with ``ENTRIES`` already at
-its smallest value. Closing that gap would take changes to the units that do not scale with ``ENTRIES``, and
-none has been decided. The sizing of the unit is therefore open.
+The requirements estimate about 50,000 placed cells. At ``ENTRIES`` = 16, its smallest value, the design
+places about 80,000: 71,473 after placement, and 82,964 routed once the clock tree's 2,222 delay buffers
+and the hold buffers of repair are in. The first synthesis (the run record First synthesis and the choice of
+ENTRIES) puts about 45,600 of the synthesized cells in the units that do not scale with ``ENTRIES``: the
+channel, the reorder buffer, the grouper, the crossbars and the ingress. Those units carry the interface's
+widths (256-bit data in both directions, 64 response slots, eight lanes), so the estimate of 50,000 does not
+hold for this interface, and neither padding nor cutting the function is a fix. Most of the hold buffers
+pad input ports whose minimum input delay is 0 (the run record Clock balance, scan enable tree and stack
+gap, section Clock tree).
 
 Floorplan
 =========
