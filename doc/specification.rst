@@ -827,7 +827,8 @@ zero for setup and 10 ps for hold at the estimates, and the threshold ECO on the
 of setup and 7 ps of hold on the extracted wires, 2 ps above the sign-off margins for the difference between
 the flow's timing and sign-off's. The B stepping's ECO, tried on run 07's routed layout, rerouted 22 nets and
 left the worst setup and hold in ``func`` where they were (+3.2 ps at SS, +0.5 ps at FF, the flow's own
-timing with each stepping's SPEF), so no margin beyond these is kept.
+timing with each stepping's SPEF), so no margin beyond these is kept. Run 08 keeps +12.5 ps of setup and
++3.3 ps of hold at sign-off, so the hold margin is missed by 1.7 ps on one scan link.
 
 Area and outline
 ================
@@ -1205,7 +1206,9 @@ shift setup 334 ps short and 61 test enable pins over the slew limit (run 07).
 ``scan_en`` is budgeted against both clocks in ``shift``. Against ``reg_clk``, whose tree arrives about 175 ps
 before ``clk``'s, hold at the ``clk`` flops needs that much delay through the tree. The five levels give it at
 every leaf, so no hold buffer sits in front of the whole tree. The leaf nets stay open to hold repair, which
-pads single pins where a branch is short.
+pads single pins where a branch is short. The routed tree still reached some ``clk`` flops 9 ps too soon in
+run 08, so a stage after the threshold ECO moves every tree buffer on a short shift hold path one threshold
+slower, which needs no new wire and leaves over 1.5 ns of shift setup.
 
 Spares
 ======
