@@ -59,7 +59,7 @@ tree buffers and 6 gate copies to SLVT on launch paths, which made those groups 
 flop left on an inner tree net arrived at 222 ps while the latest group arrived at 312 ps.
 
 ====================================  ==================  ==================
-Figure (final SPEF, own clock report)  Run 07              Run 08
+Figure (own clock report, final)      Run 07              Run 08
 ====================================  ==================  ==================
 ``clk`` skew at SS                    82.4 ps             39.4 ps
 ``clk`` skew at FF                    48.9 ps             33.1 ps
