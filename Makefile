@@ -90,7 +90,7 @@ signoff-run:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --record --out build/signoff/gsu
 
 signoff-run-b:
-	signoff run $(CONFIG_B) -j $(SIGNOFF_CORES) --out build/signoff/gsu_b
+	signoff run $(CONFIG_B) -j $(SIGNOFF_CORES) --record --out build/signoff/gsu_b
 
 # Hand-off views of the B stepping, written as the A stepping's are
 VIEWS_B = $(RESPIN_RESULTS)/views

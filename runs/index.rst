@@ -15,3 +15,5 @@ that gives the figure.
    05_gate_enable_rtl, 593d38b, clock tree and repair, -41.8, -, 4.0, 0, -, -, 53.9%
    06_first_routed_pass, 4c111af, sign-off, -41.3, -13080, -3.5, 0, 1, 10839, 55.5%
    07_power_grid_and_eco, d180b53, sign-off, 3.2, 0, 0.5, 0, 1, 11058, 56.2%
+   08_clock_and_scan_enable, ed4e417, sign-off, 12.5, 0, 3.3, 0, 0, 11308, 57.1%
+   09_b_stepping_respin, ed4e417, sign-off (B stepping), 11.9, 0, 3.3, 0, 3, 11308, 57.1%

@@ -7,108 +7,130 @@ returned to their lanes in request order. It is a hard macro in ASAP7 at 1.06 GH
 14 SRAM macros, closed with spare cells as the A stepping (level `gsu`) and respun in
 metal only as the B stepping (level `gsu_b`).
 
-![Routed layout](runs/07_power_grid_and_eco.png)
+![Floorplan](doc/floorplan.png)
 
-The picture shows the routed L outline (run 07): the north-east notch is left to the
-channel controller, the eight bank macros lie along the south arm, the index queue in the
-west arm and the four reorder macros at the west edge.
+The floorplan (run 08's database, drawn by `make picture`): the north-east notch is left to
+the channel controller, the eight banks lie in face-to-face pairs along the south arm, the two
+index queue macros stand in the west arm and the four reorder macros at the west edge. Red
+edges are the macros' pin sides; orange marks are the ports, named by interface with their
+pin count. The routed picture is in the run record (runs/08_clock_and_scan_enable.rst).
 
 ## Targets and results
 
-The design is **not signed off**. The routed pass of run 07 on the frozen RTL reached GDS and a
-whole `signoff run` in `func` and `shift`, which ended in SIGNOFF FAIL: setup in `shift`, slew on
-the scan enable and one routing fault still fail, each with a row in `signoff/pending`, and the
-other rows that run found stale are removed. Figures are from the runs named in the last column,
-whose records in `runs/` give their commits.
+Neither stepping is **signed off**. The whole `signoff run` of `gsu` on run 08 (commit ed4e417, stage files and configuration)
+ended in SIGNOFF OPEN: every check passed but `electrical`, whose slew misses have a pending row, and that of `gsu_b` on its respin of run 08 ended in SIGNOFF FAIL on routing (three corner spacing
+faults at the respin's rerouted nets), the same slew misses, and `record`, because that run was made without
+`--record`; their pending rows were added after it. Every miss
+has a row in `signoff/pending`. Figures are from run 08, whose record in `runs/` names its
+commits.
 
-| Target | Limit | Result | From |
+| Target | Limit | A stepping (`gsu`) | B stepping (`gsu_b`) |
 |---|---|---|---|
-| Sequential gather stream | at least 1000 beats per 1000 cycles | 1000 | run 07 |
-| Drain latency, last data beat to last response | at most 12 cycles | 11 | run 07 |
-| Sequential scatter stream | half rate (model: 500) | 505 | run 07 |
-| Bench, coverage, mutants | pass; 90% of lines and branches; 85% and 70% | pass; 100% and 100%; 90% | run 07 |
-| Gate simulation, synthesized and final netlist | pass | pass (24 items) | run 07 |
-| Equivalence, final to synthesized netlist | pass | pass | run 07 |
-| Final netlist against the RTL | pass | pass, 11,257 registers | run 07 |
-| Setup at SS, `func`, extracted | 0 | +3.2 ps | run 07 |
-| Setup at SS, `shift` | 0 | -334 ps on `scan_en`, 1,035 endpoints | run 07 |
-| Hold, every mode and corner | 0 | +0.5 ps at FF | run 07 |
-| Slew | Liberty's | 61 pins over at SS, on the scan enable | run 07 |
-| Clock-pin slew at TT | at most 60 ps | 36.2 ps | run 07 |
-| Clock skew at the flops (own check) | at most 47 ps | 82.4 ps at SS, 48.9 ps at FF | run 07 |
-| Clock insertion (own check) | at most 400 ps | 290.7 ps at SS | run 07 |
-| Static IR drop | at most 2% per rail | 1.63% on VDD, 1.13% on VSS | run 07 |
-| Routing, DRC, LVS | clean | 1 M4 spacing fault; DRC and LVS pass | run 07 |
-| Power on the workload | (figure) | 94.8 mW at TT | run 07 |
-| Die (outline goal, derived at freeze) | 205.2 um box, 110.16 um notch, 42,107 um2 | 42,107 um2 | run 07 |
-| Cells | at most 100,000; planned about 50,000 placed | 79,544 and taps | run 07 |
-| Utilization over the L (own check) | band 48% to 62% | 49.9% at the start, 56.2% routed | run 07 |
-| SLVT share of cells (own check) | at most 32% | 11.7% | run 07 |
-| Spare cells (own check) | at least 2.5% of cell area, a group within 20 um | 3.11%, 18.4 um, spare flops on both clocks and in the chains | run 07 |
-| Scan chains (own checks) | 24 chains of at most 700, shift through every chain | 24 chains of at most 491; shift passes on the final netlist | run 07 |
-| Four-state reset simulation (own check) | no control output unknown | pass | run 07 |
-| Protocol and pipeline models, A and B | pass | pass (6 runs) | `make model` |
-| Sign-off of `gsu` and `gsu_b` | SIGNOFF PASS | `gsu` fails (run 07), `gsu_b` not started | |
+| Sequential gather stream | at least 1000 beats per 1000 cycles | 1000 | 1000 |
+| Drain latency, last data beat to last response | at most 12 cycles | 11 | 11 |
+| Bench, coverage, mutants | pass; 90% of lines and branches; 85% and 70% | pass; 100% and 100%; 90% and 100% | pass, B cases in the ordering and registers runs; 99.7% and 99.8%; 86.7% and 100% |
+| Gate simulation, synthesized and final netlist | pass | pass (24 items) | pass (24 items) |
+| Equivalence, final to synthesized netlist | pass | pass | pass, 11,313 registers on run 07's layout; pass on run 08's respin |
+| Final netlist against the RTL | pass | pass, 11,425 registers | pass, against the B RTL |
+| Frozen layout (B only) | placement, base layers, pins, outline, V6 and M7 unchanged | | pass (9 items): 0 cells added, removed, resized or moved; 21 nets rerouted |
+| Setup at SS, `func`, extracted | at least 10 ps (closing margin) | +12.5 ps | +11.9 ps |
+| Setup at SS, `shift` | at least 10 ps | +1,598 ps | +1,598 ps |
+| Hold, every mode and corner | at least 5 ps (closing margin) | +3.3 ps at FF, margin missed | +3.3 ps at FF, margin missed |
+| Slew | Liberty's 320 ps | 72 pins over at SS, 87 at FF | 72 pins over at SS, 87 at FF (unchanged) |
+| Clock-pin slew at TT | at most 60 ps | 52.9 ps | 52.9 ps |
+| Clock skew at the flops (own check) | at most 47 ps at SS and FF | 39.4 ps at SS, 33.1 ps at FF | 39.5 ps at SS, 33.2 ps at FF |
+| Clock insertion (own check) | at most 400 ps | 344.1 ps at SS | 344.1 ps at SS |
+| Static IR drop | at most 2% per rail | 1.14% on VDD, 1.15% on VSS | 1.14% on VDD, 1.15% on VSS |
+| Routing, DRC, LVS | clean | clean | 3 corner spacing faults (M2, M3) at touched nets; DRC and LVS pass |
+| Power on the workload | (figure) | 98.1 mW at TT | 98.0 mW at TT |
+| Die (outline goal) | at most 42,108 um2 | 42,107 um2 | 42,107 um2 |
+| Cells | at most 100,000; planned about 50,000 placed | 82,964 | 82,964 |
+| Utilization over the L (own check) | band 48% to 62% | 57.1% routed | same cells |
+| SLVT share of cells (own check) | at most 32% | 12.3% | same cells |
+| Spare cells (own check) | at least 2.5% of cell area, a group within 20 um | 3.03%, 18.5 um | 8 of them used |
+| Spare gates per change (own check, B only) | at most 30 | | 1 for (a), 7 for (b) |
+| XOR below M1 against the A stepping (own check, B only) | no difference | | 18 layers equal |
+| Scan chains (own checks) | 24 chains of at most 700, shift through every chain | 24 chains of at most 491; shift passes on the final netlist | shift passes on the final netlist |
+| Four-state reset simulation (own check) | no control output unknown | pass | not run on the B RTL |
+| View read-back (own check) | port timing within 5 ps, early output within 30 ps | fails on output arcs (pending) | fails on output arcs (pending) |
+| Protocol and pipeline models | pass | pass | pass (`make model`, 6 runs of both steppings) |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (electrical) | SIGNOFF FAIL (routing, electrical, record) |
 
-ENTRIES is 16: at 32 the netlist has 84,367 cells, about 101,000 placed, above the
-ceiling (run 01). No value from 16 to 32 reaches about 50,000 placed cells; that gap is open.
+ENTRIES is 16. At 32 the netlist has 84,367 cells, about 101,000 placed, above the ceiling of
+100,000 (run 01). At 16 the design places about 83,000 cells (82,964 routed in run 08) against the requirements'
+estimate of about 50,000, because the channel, the reorder buffer, the grouper, the crossbars
+and the ingress do not scale with ENTRIES (the specification, section Sizing status). The
+function is neither padded nor cut to reach a count.
 
-The RTL is frozen at commit 593d38b (the specification, section RTL freeze). The outline
-derived from its netlist at 50% starting utilization is a 200.88 um core box with a 110.16 um
-notch, in a 205.2 um die whose bounding box of 42,107 um2 is the goal on `die_area_um2`
-(the specification, section Outline). The locked limits do not hold that goal yet.
+The RTL of the A stepping is frozen at commit 593d38b (the specification, section RTL freeze).
+The outline derived from its netlist at 50% starting utilization is a 205.2 um die with a
+110.16 um notch, whose bounding box of 42,107 um2 is the locked goal on `die_area_um2`.
 
 ## Using the repository
 
 You need the tools of this machine: `signoff` (the project's sign-off command),
 OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys with slang, Verilator, Icarus
-Verilog, KLayout and, for `make model` only, Debian's `rumur`.
+Verilog, KLayout, GNU patch and, for `make model` only, Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing test: `signoff run signoff/gsu.toml --only lock,design,bench,mutants,coverage`, synthesis, the own stages through timing-driven placement and scan stitching (which stop on an illegal or unplanned macro, an untapped row or an unconnected supply pin), `signoff run --early` on the placed database (which fails on an unconstrained endpoint or an SDC name that matches nothing), the floorplan and scan check, the four-state reset simulation and the scan shift simulation, each with its failing cases. `.ci/run` installs the packages and calls it; on 15 cores it took 23 minutes at commit ceb09b3. |
-| `make signoff` | Every stage to GDS and the hand-off views, then the whole `signoff run` with `--record` (report in `build/signoff/gsu/`, figures in `runs/signoff.csv`) and the own checks on the final database: floorplan and scan, clock report and its failing case, scan shift simulation of the final netlist, reset simulation. In run 07 the stages took 1 h 45 min, the sign-off run 36 min and the own checks 10 min on 15 cores. It fails while anything is open. |
+| `make ci` | The landing test: `signoff run signoff/gsu.toml --only lock,design,bench,mutants,coverage`, the patched B sources and `signoff run signoff/gsu_b.toml --only design`, synthesis, the own stages through timing-driven placement and scan stitching (which stop on an illegal or unplanned macro, an untapped row or an unconnected supply pin), `signoff run --early` on the placed database (which fails on an unconstrained endpoint or an SDC name that matches nothing), the floorplan and scan check, the four-state reset simulation and the scan shift simulation, each with its failing cases. `.ci/run` installs the packages and calls it; on 15 cores it took 23 minutes at commit ceb09b3. |
+| `make signoff` | Both steppings: every A stage to GDS and the hand-off views, the B synthesis, the B stepping's ECO on the final A database and its views, both whole sign-off runs (`gsu` with `--record`, report in `build/signoff/gsu/` and figures in `runs/signoff.csv`; `gsu_b` in `build/signoff/gsu_b/`), then the own checks of each. It fails while anything is open. In run 08 the A stages took about 2 h on 15 cores, each sign-off run about 40 min and the ECO 17 min. |
 | `make bench`, `make mutants`, `make coverage` | Single sign-off checks on the RTL. |
 | `make synth` | ORFS synthesis to `build/gsu/1_synth.v`. |
-| `make floorplan`, `make place`, `make stitch`, `make cts`, `make route`, `make eco`, `make final`, `make gds` | The own Tcl stages in `flow/stages/`, each saving a database in `build/gsu/`; a stage reruns only when the content of its inputs changes. `make eco` swaps thresholds on the routed database to mend the last setup and hold misses without moving a wire. Routing and the ECO run on 8 threads, the other stages on 4. |
-| `make views` | The hand-off views in `build/gsu/views/`: Liberty models at SS and FF (one corner a session), the abstract LEF, the SDC, and copies of the GDS, netlist and SPEF. |
+| `make floorplan`, `make place`, `make stitch`, `make cts`, `make route`, `make eco`, `make final`, `make gds` | The own Tcl stages in `flow/stages/`, each saving a database in `build/gsu/`; a stage reruns only when the content of its inputs changes. `make eco` swaps thresholds on the routed database without moving a wire, and the stage after it slows the scan enable tree's short branches in `shift`. Routing and the ECO run on 8 threads, the other stages on 4. |
+| `make views` | The A stepping's hand-off views in `build/gsu/views/`: Liberty models at SS and FF (one corner a session, without port drivers), the abstract LEF, the SDC of each mode, and copies of the GDS, netlist and SPEF. `make views-b` writes the same for the B stepping in `build/gsu_b/views/`. |
+| `make gsu_b_sources`, `make gsu_b_synth` | The B stepping's RTL and bench: `eco/rtl.patch` and `eco/tb.patch` applied to copies in `build/gsu_b/`, and their synthesis with the A settings. |
+| `make respin` | The B stepping's metal-only ECO (`flow/stages/7_eco_b.tcl`): spare cells rewired on the final A database, only the touched nets routed, written to `build/gsu_b/` with its GDS. |
+| `make check-eco-gates`, `make check-xor` | Spare gates per change (at most 30, with the used-spare table and picture in `runs/used_spares.*`), and the XOR of both steppings' GDS below M1; each has a `-bad` case that must fail. |
+| `make check-views` | Reads the abstract LEF and each Liberty back through a top wrapper and compares the port timing with the routed block's (`VIEWS_DIR=` names the stepping's views). |
 | `make check-floorplan` | Holds the stitched design to the floorplan, scan and spare targets. |
 | `make check-reset`, `make check-scan` | The four-state reset simulation of the RTL (Icarus) and the scan shift simulation through every chain (Icarus with the kit's cell models). |
 | `make clock-report` | Skew, insertion delay and SRAM clock offsets at SS and FF (`CLOCK_DB=` names the database). |
+| `make picture` | The floorplan picture above, from the database with the power grid. |
 | `make unit` | Unit benches of single modules in `tests/unit/`. |
-| `make model` | The Murphi models (outside CI, about 10 minutes). |
+| `make model` | The Murphi models of both steppings (outside CI, about 10 minutes). |
 
-`build/` may be a link to a folder outside the checkout.
+`build/` may be a link to a folder outside the checkout. `make signoff` leaves the final
+databases in `build/gsu/6_final.odb` and `build/gsu_b/6_final.odb`, the GDS beside them, and the
+views in each `views/` folder.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file; `gsu.sv` is the top. |
+| `rtl/` | SystemVerilog of the A stepping, one module per file; `gsu.sv` is the top. |
 | `tb/` | The top-level bench, its reference model and channel, core and register models; `tb/models/` holds the macro models. |
+| `eco/` | The B stepping's RTL and bench patches and their make fragment. |
 | `constraints/` | SDC for `func` and `shift`, by clock and interface. |
-| `flow/` | ORFS synthesis settings and the own stages after synthesis. |
+| `flow/` | ORFS synthesis settings, the own stages after synthesis and the B stepping's ECO stage. |
 | `model/` | Murphi models of the ordering protocol and the pipeline. |
-| `signoff/` | Sign-off configuration and the locked limits. |
-| `scripts/` | The project's own checks (floorplan and scan, clocks), the timing report by unit, the layout picture and the feed point generator for the sign-off configuration. |
+| `signoff/` | Sign-off configurations of both levels, the locked limits and the pending list. |
+| `scripts/` | The project's own checks (floorplan and scan, clocks, spare gates, XOR, view read-back), the timing report by unit, the pictures, the pin map and the feed point generator. |
 | `tests/` | Unit benches, the reset and scan simulations, and the failing cases of the own checks (`tests/cases/`). |
 | `doc/` | Specification, interface with the integration notes, and design review. |
-| `runs/` | The table of runs and a record of each run that decided something. |
+| `runs/` | The table of runs, a record of each run that decided something, and the used-spare map. |
 
 ## Open items
 
-Every miss of the sign-off run has a row in `signoff/pending` with its figure. From run 07:
+Every miss of the sign-off runs has a row in `signoff/pending` with its figure. From run 08:
 
-- The scan enable reaches its 12,109 loads through a chain of about 20 buffers in series,
-  built by placement repair, behind 16 hold buffers that shift repair added. That gives -334 ps
-  of setup in `shift` and the 61 slew misses. A balanced tree built by script after the gate
-  copies met setup and hold in `shift` on placement estimates (run 07, Diagnosis); it is not in
-  the flow yet.
-- Clock skew at the flops is 82.4 ps at SS against the project's 47 ps: free flops arrive from
-  208 ps, gated ones up to 291 ps. The threshold ECO closed setup in `func` in spite of it.
-- One M4 spacing fault at an index queue macro's pin edge, at the same place in runs 06 and 07.
-- The placed cell count, about 80,000 with hold buffers, is above the planned 50,000.
-- Clock-pin slew has no own check, because the SDC sets no clock-path slew limit; sign-off's
-  `clocks` check reads it.
-- `runs/signoff.csv` is written by `signoff run --record` (the `signoff-run` target) and holds
-  run 07's figures, which the next run's `record` check compares against.
+- Slew: 72 pins over the Liberty's 320 ps at SS (87 at FF) in both steppings, on a few wide
+  fan-outs that placement repair built, the worst a BUFx24 driving 119 pins. Repair at global route
+  saw no miss at its estimate, and the detailed route's wires pushed them over. The threshold ECO
+  cannot rebuffer, so the fix is repair with a slew margin before routing, in a new route.
+- Closing margin for hold: +3.3 ps at FF against the specification's 5 ps, on one scan link
+  (`u_match.r4_lanes[5]` to `u_group.grp_lanes[7]/SI`). Setup keeps +12.5 ps against 10 ps.
+- View read-back: the Liberty models carry one clock-to-output arc per output, from the late path,
+  so outputs read up to 48 ps slower than the routed block at SS and their early figure up to 32 ps
+  above the block's at FF. Inputs and clock insertion agree within 0.1 ps. The integration notes
+  give the margin the top must keep at the block's outputs.
+- Hold buffers: 7,928 from repair after the tree, most of them at input ports whose minimum input delay is 0 after the
+  mean clock arrival; a minimum budget agreed with the neighbours would remove most of them
+  (run 08's record, section Clock tree).
+- The four-state reset simulation runs on the A RTL only; the B RTL changes no reset.
+- The frozen table of `gsu_b` holds V6 and M7 but not M1 to M6, because the respin's 21 rerouted
+  nets reach them (run 09's record).
+- The hand-off views were read back by OpenROAD and OpenSTA through a top wrapper; no other tool
+  read them.
+- Release 1.0 is not declared, since neither stepping is signed off.
