@@ -18,11 +18,11 @@ pin count. The routed picture is in the run record (runs/08_clock_and_scan_enabl
 ## Targets and results
 
 Neither stepping is **signed off**. The whole `signoff run` of `gsu` on run 08 (commit ed4e417, stage files and configuration)
-ended in SIGNOFF OPEN: every check passed but `electrical`, whose slew misses have a pending row, and that of `gsu_b` on its respin of run 08 ended in SIGNOFF FAIL on routing (three corner spacing
+ended in SIGNOFF OPEN: every check passed but `electrical`, whose slew misses have a pending row, and that of `gsu_b` on its respin of run 08 (run 09) ended in SIGNOFF FAIL on routing (three corner spacing
 faults at the respin's rerouted nets), the same slew misses, and `record`, because that run was made without
 `--record`; their pending rows were added after it. Every miss
-has a row in `signoff/pending`. Figures are from run 08, whose record in `runs/` names its
-commits.
+has a row in `signoff/pending`. The A column is from run 08 and the B column from run 09, the respin of
+run 08; their records in `runs/` name the commits.
 
 | Target | Limit | A stepping (`gsu`) | B stepping (`gsu_b`) |
 |---|---|---|---|
@@ -30,7 +30,7 @@ commits.
 | Drain latency, last data beat to last response | at most 12 cycles | 11 | 11 |
 | Bench, coverage, mutants | pass; 90% of lines and branches; 85% and 70% | pass; 100% and 100%; 90% and 100% | pass, B cases in the ordering and registers runs; 99.7% and 99.8%; 86.7% and 100% |
 | Gate simulation, synthesized and final netlist | pass | pass (24 items) | pass (24 items) |
-| Equivalence, final to synthesized netlist | pass | pass | pass, 11,313 registers on run 07's layout; pass on run 08's respin |
+| Equivalence, final to synthesized netlist | pass | pass | pass |
 | Final netlist against the RTL | pass | pass, 11,425 registers | pass, against the B RTL |
 | Frozen layout (B only) | placement, base layers, pins, outline, V6 and M7 unchanged | | pass (9 items): 0 cells added, removed, resized or moved; 21 nets rerouted |
 | Setup at SS, `func`, extracted | at least 10 ps (closing margin) | +12.5 ps | +11.9 ps |
@@ -74,7 +74,7 @@ Verilog, KLayout, GNU patch and, for `make model` only, Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing test: `signoff run signoff/gsu.toml --only lock,design,bench,mutants,coverage`, the patched B sources and `signoff run signoff/gsu_b.toml --only design`, synthesis, the own stages through timing-driven placement and scan stitching (which stop on an illegal or unplanned macro, an untapped row or an unconnected supply pin), `signoff run --early` on the placed database (which fails on an unconstrained endpoint or an SDC name that matches nothing), the floorplan and scan check, the four-state reset simulation and the scan shift simulation, each with its failing cases. `.ci/run` installs the packages and calls it; on 15 cores it took 23 minutes at commit ceb09b3. |
+| `make ci` | The landing test: `signoff run signoff/gsu.toml --only lock,design,bench,mutants,coverage`, the patched B sources and `signoff run signoff/gsu_b.toml --only design`, synthesis, the own stages through timing-driven placement and scan stitching (which stop on an illegal or unplanned macro, an untapped row or an unconnected supply pin), `signoff run --early` on the placed database (which fails on an unconstrained endpoint or an SDC name that matches nothing), the floorplan and scan check, the four-state reset simulation and the scan shift simulation, each with its failing cases. `.ci/run` installs the packages and calls it; on 15 cores it took 23 minutes at commit ceb09b3, and 29 minutes at 023b236 with a sign-off run beside it. |
 | `make signoff` | Both steppings: every A stage to GDS and the hand-off views, the B synthesis, the B stepping's ECO on the final A database and its views, both whole sign-off runs (`gsu` with `--record`, report in `build/signoff/gsu/` and figures in `runs/signoff.csv`; `gsu_b` in `build/signoff/gsu_b/`), then the own checks of each. It fails while anything is open. In run 08 the A stages took about 2 h on 15 cores, each sign-off run about 40 min and the ECO 17 min. |
 | `make bench`, `make mutants`, `make coverage` | Single sign-off checks on the RTL. |
 | `make synth` | ORFS synthesis to `build/gsu/1_synth.v`. |
