@@ -7,7 +7,7 @@ RESPIN_BASE ?= $(PLACE_RESULTS)
 RESPIN_RESULTS ?= build/gsu_b
 RESPIN_LOGS = $(RESPIN_RESULTS)/logs
 RESPIN_CORES ?= 4
-RESPIN_INPUTS = $(PLACE_STAGE_DIR)/7_eco_b.tcl $(PLACE_STAGE_DIR)/7_eco_b_route.tcl $(PLACE_COMMON) $(FINISH_COMMON) $(PLACE_STAGE_DIR)/extract.tcl \
+RESPIN_INPUTS = $(PLACE_STAGE_DIR)/7_eco_b.tcl $(PLACE_STAGE_DIR)/eco_route.tcl $(PLACE_STAGE_DIR)/eco_route_held.tcl $(PLACE_STAGE_DIR)/eco_check.tcl $(PLACE_COMMON) $(FINISH_COMMON) $(PLACE_STAGE_DIR)/extract.tcl \
   $(RESPIN_BASE)/6_final.odb $(RESPIN_BASE)/6_final.spef
 
 # Rerun the ECO only when the hash of its inputs changes

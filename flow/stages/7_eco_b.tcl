@@ -2,6 +2,7 @@
 
 set stage_dir [file dirname [info script]]
 source $stage_dir/finish.tcl
+source $stage_dir/eco_route.tcl
 set base_dir $::env(RESPIN_BASE)
 file mkdir [stage_path reports]
 
@@ -260,120 +261,9 @@ rewire $read_inv Y $rdata_new
 rewire $rdata_flop D $rdata_new
 puts "spares used: [llength $used_spares] ([join $used_spares {, }])"
 
-# Drop the old wires of every touched net
-set touched_nets [lsort -unique $touched_nets]
-set destroyed 0
-foreach name $touched_nets {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
-}
-puts "touched nets: [llength $touched_nets], wires destroyed: $destroyed"
-
-# Route them in a separate OpenROAD process, with every other net's wiring held
-# A plain incremental detailed_route on this database reroutes every net from its guide (track assignment over
-# 627,000 wires, 18 GB, as long as the first route), which moves wires on all routing layers. A held net that
-# leaves a touched pin no legal access joins the touched nets for a second round.
-set route_dir [stage_path eco_b_route]
-file mkdir $route_dir
-foreach iterations {16 64} {
-  write_def $route_dir/unrouted.def
-  set file [open $route_dir/touched_nets.txt w]
-  puts $file [join $touched_nets "\n"]
-  close $file
-  exec env ECO_DEF=$route_dir/unrouted.def ECO_NETS=$route_dir/touched_nets.txt ECO_ITERATIONS=$iterations \
-    ECO_WIRES=$route_dir/wires.txt ECO_BLOCKING=$route_dir/blocking_nets.txt \
-    ECO_DRC=[stage_path reports/route_drc_eco_b.rpt] \
-    openroad -no_init -exit [file join $stage_dir 7_eco_b_route.tcl] >@ stdout 2>@ stderr
-  set file [open $route_dir/blocking_nets.txt]
-  set blocking [split [string trim [read $file]] "\n"]
-  close $file
-  if {[llength $blocking] == 0 || $iterations == 64} {
-    break
-  }
-  foreach name $blocking {
-    odb::dbWire_destroy [[$block findNet $name] getWire]
-    lappend touched_nets $name
-  }
-  set touched_nets [lsort -unique $touched_nets]
-  puts "held nets routed again: $blocking"
-}
-
-# Copy the routed wiring back, step by step
-set tech [[ord::get_db] getTech]
-set encoder [odb::new_dbWireEncoder]
-set junctions [dict create]
-set copied 0
-set file [open $route_dir/wires.txt]
-while {[gets $file line] >= 0} {
-  set fields [lassign $line step]
-  switch $step {
-    net {
-      if {$copied > 0} {
-        $encoder end
-      }
-      set net [$block findNet [lindex $fields 0]]
-      if {$net eq "NULL"} {
-        error "routed net [lindex $fields 0] is not in the database"
-      }
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      $encoder begin [odb::dbWire_create $net]
-      set junctions [dict create]
-      incr copied
-    }
-    path {
-      $encoder newPath [$tech findLayer [lindex $fields 0]] [lindex $fields 1]
-    }
-    junction {
-      $encoder newPath [dict get $junctions [lindex $fields 0]] [lindex $fields 1]
-    }
-    short {
-      $encoder newPathShort [dict get $junctions [lindex $fields 0]] [lindex $fields 1]
-    }
-    point {
-      lassign $fields id x y
-      dict set junctions $id [$encoder addPoint $x $y]
-    }
-    point_ext {
-      lassign $fields id x y extension
-      dict set junctions $id [$encoder addPoint $x $y $extension]
-    }
-    tech_via {
-      dict set junctions [lindex $fields 0] [$encoder addTechVia [$tech findVia [lindex $fields 1]]]
-    }
-    via {
-      set via [$block findVia [lindex $fields 1]]
-      if {$via eq "NULL"} {
-        error "via [lindex $fields 1] is not in the database"
-      }
-      dict set junctions [lindex $fields 0] [$encoder addVia $via]
-    }
-    rect {
-      $encoder addRect {*}$fields
-    }
-    iterm {
-      $encoder addITerm [[$block findInst [lindex $fields 0]] findITerm [lindex $fields 1]]
-    }
-    bterm {
-      $encoder addBTerm [$block findBTerm [lindex $fields 0]]
-    }
-    default {
-      error "unknown wiring step $step"
-    }
-  }
-}
-if {$copied > 0} {
-  $encoder end
-}
-close $file
-puts "routed nets copied back: $copied"
-if {![design_is_routed]} {
-  error "the design has unrouted nets"
-}
+# Reroute the touched nets with every other net's wiring held, and check the rules around them
+set touched_nets [eco_route $touched_nets [stage_path eco_b_route] [stage_path reports/route_drc_eco_b.rpt]]
+puts "touched nets: [llength $touched_nets]"
 
 # Fill any gap, which should find none, and connect the supplies
 set filler_masters {}

@@ -1,4 +1,4 @@
-# GSU B stepping: route the touched nets around the held wiring
+# GSU routed-database ECOs: route the touched nets around the held wiring, in a session of its own
 
 source [file dirname [info script]]/load.tcl
 read_lef $tech_lef
