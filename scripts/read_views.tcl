@@ -12,8 +12,7 @@ puts "read_views: $side side at the $corner corner, views in $views_dir"
 # Both sides time the same ports under the same constraints with one corner loaded, so a figure that the views
 # copy from the block agrees to rounding. 5 ps stays under the 8 ps hold uncertainty that the top adds to every
 # check, so a difference within it can't hide a hold miss at the top. Note that write_timing_model writes only
-# the late clock-to-output, and builds its load tables from the output driver at the external load alone, so
-# the early figure and the outputs with long wires inside the block can differ by more.
+# the late clock-to-output, so the early figure can differ by more.
 set tolerance 5.0
 
 # The model holds one clock-to-output arc, the late one, so its early figure sits above the block's by the
