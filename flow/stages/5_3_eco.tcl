@@ -2,7 +2,7 @@
 
 set stage_dir [file dirname [info script]]
 source $stage_dir/finish.tcl
-load_finish_stage 5_2_route.odb 1
+load_finish_stage 5_2_rebuffer.odb 1
 set block [ord::get_db_block]
 set_routing_rc
 
@@ -13,7 +13,7 @@ if {[info exists ::env(ECO_SPEF)]} {
   set spef $::env(ECO_SPEF)
 } else {
   set spef [stage_path 5_3_eco.spef]
-  exec env EXTRACT_DB=5_2_route.odb EXTRACT_SPEF=5_3_eco.spef \
+  exec env EXTRACT_DB=5_2_rebuffer.odb EXTRACT_SPEF=5_3_eco.spef \
     openroad -no_init -exit [file join $stage_dir extract.tcl] >@ stdout 2>@ stderr
 }
 read_spef -corner slow $spef
@@ -22,6 +22,7 @@ read_spef -corner fast $spef
 # Read the constraints again, so that the port budgets count from the extracted clock arrival
 read_sdc $::env(PLACE_SDC)
 report_corner_summary "routed, before the ECO"
+puts "max slew violations before the ECO: [sta::max_slew_violation_count]"
 report_tns -digits 1
 
 # Name the same cell one threshold faster, or nothing for SLVT
@@ -209,6 +210,8 @@ setup_rounds "setup after hold"
 # Incremental timing after the slower swaps once read -711 ps of setup slack that a fresh session did not see.
 sta::delays_invalid
 report_corner_summary "after the ECO"
+puts "max slew violations after the ECO: [sta::max_slew_violation_count]"
+report_check_types -max_slew -violators
 report_tns -digits 1
 report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 -format end
 report_checks -path_delay min -scenes fast -group_path_count 5 -endpoint_path_count 1 -format end
