@@ -105,19 +105,31 @@ proc path_cells {delay scene} {
   return $names
 }
 
+# Hold is read at both corners
+# Run 10's faster swaps, judged at FF alone, left a hold path at SS 2.7 ps above zero.
 proc hold_slacks {} {
   set slacks [dict create]
-  foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 100000 \
-      -endpoint_path_count 1 -slack_max $::eco_hold_target] {
-    dict set slacks [get_full_name [[$path_end vertex] pin]] [$path_end slack]
+  foreach scene {slow fast} {
+    foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max $::eco_hold_target] {
+      set endpoint [get_full_name [[$path_end vertex] pin]]
+      set slack [$path_end slack]
+      if {![dict exists $slacks $endpoint] || $slack < [dict get $slacks $endpoint]} {
+        dict set slacks $endpoint $slack
+      }
+    }
   }
   return $slacks
 }
 
+proc hold_cells {} {
+  return [dict merge [path_cells min slow] [path_cells min fast]]
+}
+
 # Swap the data-path cells of every failing setup path one threshold faster, a round at a time
 # The thresholds of one cell share a layout but for the implant layers, so the routed wires stay as they are.
-# A swap that makes a hold path at FF worse than before the ECO is taken back and not tried again. The rounds
-# stop at a fifth of the cells in SLVT, well under the 32% cap.
+# A swap that makes a hold path at either corner worse than before the ECO is taken back and not tried again.
+# The rounds stop at a fifth of the cells in SLVT, well under the 32% cap.
 set eco_rounds 6
 set eco_slvt_ceiling 0.20
 set hold_before [hold_slacks]
@@ -142,7 +154,7 @@ proc setup_rounds {phase} {
     }
     set restored 0
     set hold_now [hold_slacks]
-    dict for {name endpoint} [path_cells min fast] {
+    dict for {name endpoint} [hold_cells] {
       set slack [sta::time_sta_ui [dict get $hold_now $endpoint]]
       if {[dict exists $original $name] && ![dict exists $held $name]} {
         set before $::eco_hold_target
@@ -168,14 +180,15 @@ proc setup_rounds {phase} {
 setup_rounds setup
 puts "ECO: [dict size $original] cells swapped, [dict size $held] of them taken back for hold"
 
-# Swap the cells of every failing hold path at FF one threshold slower where setup has room
+# Swap the cells of every failing hold path one threshold slower where setup has room
 # Routed hold can lose about 15 ps against the estimates that hold repair used. A slower threshold mends a few
 # picoseconds a cell without new cells or wires. The room is read at every pin of the cell, because a slower
-# flop also needs more setup time at its own D pin.
-set hold_setup_room 40.0
+# flop also needs more setup time at its own D pin. 25 ps of room covers the few picoseconds that a slower
+# cell costs, with the setup target's 12 ps kept.
+set hold_setup_room 25.0
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set swaps 0
-  dict for {name endpoint} [path_cells min fast] {
+  dict for {name endpoint} [hold_cells] {
     set inst [$block findInst $name]
     set slower [slower_master [[$inst getMaster] getName]]
     if {$slower eq {}} {
