@@ -816,7 +816,7 @@ and the grid settings). Every crossing must be fed. At half the M8 pitch (21.6 u
 to 1.9%, because each reorder register file draws about 10 mA through the straps that cross it.
 
 The specification's limit of 2% static drop per rail applies to the block alone, from the feed points to the
-cells. Run 08 measured 1.14% on VDD (7.96 mV) and 1.15% on VSS (8.06 mV) at the workload's 98.1 mW. The drop
+cells. Runs 08 and 11 measured 1.14% on VDD (7.96 mV) and 1.15% on VSS (8.06 mV) at the workload's 98.1 mW. The drop
 in the base die's grid, from its bumps to the feed points, comes on top. If the chip holds 2% per rail from
 bump to cell, the base die has 0.86% on VDD and 0.85% on VSS left at this block.
 
@@ -831,8 +831,8 @@ routed block's own timing of the same ports under the same top constraints (sect
 
 Every port budget counts from the mean clock arrival at the block's registers, so the top must clock the
 tensor cores' and the channel controller's port registers at that arrival, or take the difference out of the
-budget. Sign-off measured the mean in run 08, from the clock pin behind the assumed BUFx4 driver: 322.1 ps at
-SS and 201.6 ps at FF on ``clk``, 72.3 ps and 43.4 ps on ``reg_clk``.
+budget. Sign-off measured the mean in run 11, from the clock pin behind the assumed BUFx4 driver: 323.3 ps at
+SS and 202.9 ps at FF on ``clk``, 72.5 ps and 43.8 ps on ``reg_clk``.
 
 .. list-table:: Port budgets outside the block, from the block's constraints
    :header-rows: 1
@@ -904,11 +904,11 @@ SS and 201.6 ps at FF on ``clk``, 72.3 ps and 43.4 ps on ``reg_clk``.
      - BUFx4 (LVT)
      -
 
-The clock insertion delay that run 08's views carry, read back from each Liberty, is given below. It equals
+The clock insertion delay that run 11's views carry, read back from each Liberty, is given below. It equals
 the routed block's own, measured over its register clock pins with an ideal clock edge at the pin, within
 0.1 ps. Both are rising edges, without derates.
 
-.. list-table:: Clock insertion delay, run 08
+.. list-table:: Clock insertion delay, run 11
    :header-rows: 1
    :widths: 16 12 36 36
 
@@ -918,35 +918,33 @@ the routed block's own, measured over its register clock pins with an ideal cloc
      - Routed block, min to max (ps)
    * - ``clk``
      - SS
-     - 282.1 to 332.9
-     - 282.1 to 332.9
+     - 282.6 to 334.1
+     - 282.6 to 334.1
    * - ``clk``
      - FF
-     - 175.8 to 215.9
-     - 175.8 to 215.9
+     - 176.9 to 216.9
+     - 176.9 to 216.9
    * - ``reg_clk``
      - SS
-     - 57.2 to 65.5
-     - 57.2 to 65.5
+     - 56.9 to 65.9
+     - 56.9 to 65.9
    * - ``reg_clk``
      - FF
-     - 34.8 to 41.3
-     - 34.8 to 41.3
+     - 34.4 to 41.8
+     - 34.4 to 41.8
 
 Timing views read back
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``make check-views`` fails on run 08's views on the outputs only. The inputs' setup and hold requirements and
-the clock insertion agree with the block within 0.1 ps, since the views are written without the port drivers.
-You must allow for two differences at the outputs.
+``make check-views`` passes on run 11's views at both corners. The inputs' setup and hold requirements, the
+clock insertion and the late clock-to-output of every output agree with the block within 0.5 ps, since the
+views are written without the port drivers and loads, and each output's load tables are timed on the routed
+block at each load point. Their output transition tables therefore give the slew at the pin, wire included.
 
-* ``write_timing_model`` writes one clock-to-output arc per output, from the late path, and the top reads it
-  for hold as well. The block's earliest clock-to-output is up to 61 ps (SS) and 32 ps (FF) below the views'
-  figure. Check hold at the receivers of the block's outputs with that margin, or time flat with the netlist
-  and SPEF.
-* The late clock-to-output in the views is up to 48 ps (SS) and 22 ps (FF) above the block's, the most on
-  ``core_rsp_*`` and ``core_req_ready``, because the model's tables take the output driver at the external
-  load. Setup through the views is therefore pessimistic at the outputs.
+``write_timing_model`` writes one clock-to-output arc per output, from the late path, and the top reads it for
+hold as well. The block's earliest clock-to-output is up to 29.1 ps (SS) and 15.9 ps (FF) below the views'
+figure, most on ``chn_cmd_tag[3]``. Check hold at the receivers of the block's outputs with that margin, or
+time flat with the netlist and SPEF.
 
 The reset pins' setup arcs include the clock insertion delay, so they can't express the block's latency-free
 bound on ``rst_n`` and ``reg_rst_n``. The views carry no hold arc on them, as the block's constraints have none.

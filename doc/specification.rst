@@ -827,8 +827,21 @@ zero for setup and 10 ps for hold at the estimates, and the threshold ECO on the
 of setup and 7 ps of hold on the extracted wires, 2 ps above the sign-off margins for the difference between
 the flow's timing and sign-off's. The B stepping's ECO, tried on run 07's routed layout, rerouted 22 nets and
 left the worst setup and hold in ``func`` where they were (+3.2 ps at SS, +0.5 ps at FF, the flow's own
-timing with each stepping's SPEF), so no margin beyond these is kept. Run 08 keeps +12.5 ps of setup and
-+3.3 ps of hold at sign-off, so the hold margin is missed by 1.7 ps on one scan link.
+timing with each stepping's SPEF), so no margin beyond these is kept. Run 11 keeps +12.7 ps of setup at SS
+and +4.7 ps of hold at FF at sign-off, so the hold margin is missed by 0.3 ps, on the path from ``scan_in[19]``
+through its port buffer to a scan input, whose cells are all RVT already.
+
+Slew on the routed design
+-------------------------
+
+Placement repair buffers a wide net as one buffer driving every load, and its estimate of such a net's wire
+can be far below the routed one. In run 08 two nets (a BUFx24 driving 118 pins and a BUFx10 driving 92)
+reached 0.49 ns at their far pins against the libraries' 0.32 ns, although repair at global route had seen no
+miss. A repair stage on the routed database therefore extracts the wires and splits every net of more than 16
+loads whose routed slew is above 80% of the limit into groups of at most 16 nearby loads, each behind its own
+BUFx4 at the group's centre. It also pads the hold paths under 7 ps at FF, places only the new cells, and
+routes the design again from the guides. In run 10 it split 7 nets with 46 buffers and added 69 more, and the
+next extraction found no slew miss (88 before).
 
 Area and outline
 ================
@@ -950,7 +963,7 @@ corner square is the square from (2.16, 2.16) to (92.88, 92.88) where the arms m
 Sizing status
 -------------
 
-.. list-table:: Placed at 16 entries (run 08)
+.. list-table:: Placed at 16 entries (run 08 to placement, run 11 routed)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -962,17 +975,17 @@ Sizing status
      - 71,473
    * - Cells, routed
      - about 50,000, at most 100,000
-     - 82,964
+     - 83,079
    * - Utilization over the L, routed
      - 48% to 62%
-     - 57.1%
+     - 57.2%
    * - SLVT share of cells, routed
      - at most 32%
-     - 12.3%
+     - 12.2%
 
 The requirements estimate about 50,000 placed cells. At ``ENTRIES`` = 16, its smallest value, the design
-places about 80,000: 71,473 after placement, and 82,964 routed once the clock tree's 2,222 delay buffers
-and the hold buffers of repair are in. The first synthesis (the run record First synthesis and the choice of
+places about 80,000: 71,473 after placement, and 83,079 routed once the clock tree's 2,222 delay buffers,
+the hold buffers of repair and the 115 buffers of the repair on the routed database are in. The first synthesis (the run record First synthesis and the choice of
 ENTRIES) puts about 45,600 of the synthesized cells in the units that do not scale with ``ENTRIES``: the
 channel, the reorder buffer, the grouper, the crossbars and the ingress. Those units carry the interface's
 widths (256-bit data in both directions, 64 response slots, eight lanes), so the estimate of 50,000 does not
@@ -1324,7 +1337,10 @@ Both changes are designed in now, and each stays within 30 gates.
     ``clk``. The B RTL clears the bit through the same cell.
 
 The ECO script reads the routed A database, rewires spare cells only, reroutes the touched nets with the base
-layers frozen, and writes the B database and GDS. No instance is added, removed, resized or moved, and nothing
+layers frozen, and writes the B database and GDS. The touched nets are routed in a session of their own that
+holds every other net as special wiring. That session's router does not check corner spacing against the held
+wires, so the result is checked around each touched net with the router's own checker, and a held net named in
+a violation is routed again with the touched nets. No instance is added, removed, resized or moved, and nothing
 below M1 changes. ``gsu_b`` uses the same limits with a frozen table (placement, base layers, pins, outline).
 Its RTL is the A RTL with the patch in ``eco/`` applied to a copy, and the respin must be equivalent to it.
 ``make gsu_b_sources`` writes the patched copies of the RTL and testbench to ``build/gsu_b``, and ``make

@@ -17,3 +17,5 @@ that gives the figure.
    07_power_grid_and_eco, d180b53, sign-off, 3.2, 0, 0.5, 0, 1, 11058, 56.2%
    08_clock_and_scan_enable, ed4e417, sign-off, 12.5, 0, 3.3, 0, 0, 11308, 57.1%
    09_b_stepping_respin, ed4e417, sign-off (B stepping), 11.9, 0, 3.3, 0, 3, 11308, 57.1%
+   10_routed_repair_eco, 99e57d0, threshold ECO (run 10), 12.1, -, 4.9, 0, -, -, -
+   10_routed_repair_eco, 14057ea, sign-off (run 11), 12.7, 0, 4.7, 0, 0, 11318, 57.2%

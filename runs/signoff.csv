@@ -5,16 +5,16 @@ gsu,bench_mixed_end_ns,21599
 gsu,bench_mixed_start_ns,4075
 gsu,bench_scatter_beats_per_kcycle,505
 gsu,bench_stream_beats_per_kcycle,1000
-gsu,cell_area_um2,11308.4
+gsu,cell_area_um2,11318.1
 gsu,core_area_um2,40352.8
 gsu,die_area_um2,42107
 gsu,excepted_endpoints,8844
 gsu,exceptions,15
-gsu,hold_slack_ns,0.003294
+gsu,hold_slack_ns,0.00472
 gsu,max_delays_ns,9.943
 gsu,period_ns,0.943
-gsu,power_mw,98.0898
-gsu,setup_slack_ns,0.012451
+gsu,power_mw,98.0942
+gsu,setup_slack_ns,0.012739
 gsu,synth_cells,65446
 gsu,timed_endpoints,62223
-gsu,wire_length_um,605874
+gsu,wire_length_um,606432
