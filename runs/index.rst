@@ -19,3 +19,4 @@ that gives the figure.
    09_b_stepping_respin, ed4e417, sign-off (B stepping), 11.9, 0, 3.3, 0, 3, 11308, 57.1%
    10_routed_repair_eco, 99e57d0, threshold ECO (run 10), 12.1, -, 4.9, 0, -, -, -
    10_routed_repair_eco, 14057ea, sign-off (run 11), 12.7, 0, 4.7, 0, 0, 11318, 57.2%
+   12_b_stepping_respin, 14057ea, sign-off (B stepping), 13.2, 0, 4.7, 0, 0, 11318, 57.2%

@@ -9,20 +9,20 @@ metal only as the B stepping (level `gsu_b`).
 
 ![Floorplan](doc/floorplan.png)
 
-The floorplan (run 08's database, drawn by `make picture`): the north-east notch is left to
+The floorplan (run 08's database, drawn by `make picture`; run 11 keeps it): the north-east notch is left to
 the channel controller, the eight banks lie in face-to-face pairs along the south arm, the two
 index queue macros stand in the west arm and the four reorder macros at the west edge. Red
 edges are the macros' pin sides; orange marks are the ports, named by interface with their
-pin count. The routed picture is in the run record (runs/08_clock_and_scan_enable.rst).
+pin count. The routed picture is in the run record (runs/10_routed_repair_eco.rst).
 
 ## Targets and results
 
-Neither stepping is **signed off**. The whole `signoff run` of `gsu` on run 08 (commit ed4e417, stage files and configuration)
-ended in SIGNOFF OPEN: every check passed but `electrical`, whose slew misses have a pending row, and that of `gsu_b` on its respin of run 08 (run 09) ended in SIGNOFF FAIL on routing (three corner spacing
-faults at the respin's rerouted nets), the same slew misses, and `record`, because that run was made without
-`--record`; their pending rows were added after it. Every miss
-has a row in `signoff/pending`. The A column is from run 08 and the B column from run 09, the respin of
-run 08; their records in `runs/` name the commits.
+The A stepping is **signed off**: the whole `signoff run` of `gsu` on run 11 (commit 14057ea, stage files
+and configuration) ended in SIGNOFF PASS with `--record`, and every own check passes on its final database.
+The B stepping is **signed off** too: the whole `signoff run` of `gsu_b` on its respin of run 11 (run 12) ended in SIGNOFF PASS with `--record`, and its own checks pass. One target of the
+specification that the sign-off command does not judge is missed: the closing hold margin of 5 ps, by
+0.3 ps at FF on one scan input port path (pending row `margins`). The A column is from run 11 and the B
+column from run 12; their records in `runs/` name the commits.
 
 | Target | Limit | A stepping (`gsu`) | B stepping (`gsu_b`) |
 |---|---|---|---|
@@ -32,32 +32,32 @@ run 08; their records in `runs/` name the commits.
 | Gate simulation, synthesized and final netlist | pass | pass (24 items) | pass (24 items) |
 | Equivalence, final to synthesized netlist | pass | pass | pass |
 | Final netlist against the RTL | pass | pass, 11,425 registers | pass, against the B RTL |
-| Frozen layout (B only) | placement, base layers, pins, outline, V6 and M7 unchanged | | pass (9 items): 0 cells added, removed, resized or moved; 21 nets rerouted |
-| Setup at SS, `func`, extracted | at least 10 ps (closing margin) | +12.5 ps | +11.9 ps |
-| Setup at SS, `shift` | at least 10 ps | +1,598 ps | +1,598 ps |
-| Hold, every mode and corner | at least 5 ps (closing margin) | +3.3 ps at FF, margin missed | +3.3 ps at FF, margin missed |
-| Slew | Liberty's 320 ps | 72 pins over at SS, 87 at FF | 72 pins over at SS, 87 at FF (unchanged) |
+| Frozen layout (B only) | placement, base layers, pins, outline, V6 and M7 unchanged | | pass (9 items): 0 cells added, removed, resized or moved; 24 nets rerouted |
+| Setup at SS, `func`, extracted | at least 10 ps (closing margin) | +12.7 ps | +13.2 ps |
+| Setup at SS, `shift` | at least 10 ps | +1,597 ps | +1,598 ps |
+| Hold, every mode and corner | at least 5 ps (closing margin) | +4.7 ps at FF, margin missed by 0.3 ps | +4.7 ps at FF, margin missed by 0.3 ps |
+| Slew and capacitance | Liberty's 320 ps and limits | 0 pins over; worst 255 ps at SS | 0 pins over |
 | Clock-pin slew at TT | at most 60 ps | 52.9 ps | 52.9 ps |
-| Clock skew at the flops (own check) | at most 47 ps at SS and FF | 39.4 ps at SS, 33.1 ps at FF | 39.5 ps at SS, 33.2 ps at FF |
-| Clock insertion (own check) | at most 400 ps | 344.1 ps at SS | 344.1 ps at SS |
+| Clock skew at the flops (own check) | at most 47 ps at SS and FF | 40.1 ps at SS, 33.4 ps at FF | 40.1 ps at SS, 33.5 ps at FF |
+| Clock insertion (own check) | at most 400 ps | 345.3 ps at SS | 345.3 ps at SS |
 | Static IR drop | at most 2% per rail | 1.14% on VDD, 1.15% on VSS | 1.14% on VDD, 1.15% on VSS |
-| Routing, DRC, LVS | clean | clean | 3 corner spacing faults (M2, M3) at touched nets; DRC and LVS pass |
+| Routing, DRC, LVS | clean | clean | clean |
 | Power on the workload | (figure) | 98.1 mW at TT | 98.0 mW at TT |
 | Die (outline goal) | at most 42,108 um2 | 42,107 um2 | 42,107 um2 |
-| Cells | at most 100,000; planned about 50,000 placed | 82,964 | 82,964 |
-| Utilization over the L (own check) | band 48% to 62% | 57.1% routed | same cells |
-| SLVT share of cells (own check) | at most 32% | 12.3% | same cells |
+| Cells | at most 100,000; planned about 50,000 placed | 83,079 | 83,079 |
+| Utilization over the L (own check) | band 48% to 62% | 57.2% routed | same cells |
+| SLVT share of cells (own check) | at most 32% | 12.2% | same cells |
 | Spare cells (own check) | at least 2.5% of cell area, a group within 20 um | 3.03%, 18.5 um | 8 of them used |
 | Spare gates per change (own check, B only) | at most 30 | | 1 for (a), 7 for (b) |
 | XOR below M1 against the A stepping (own check, B only) | no difference | | 18 layers equal |
 | Scan chains (own checks) | 24 chains of at most 700, shift through every chain | 24 chains of at most 491; shift passes on the final netlist | shift passes on the final netlist |
 | Four-state reset simulation (own check) | no control output unknown | pass | not run on the B RTL |
-| View read-back (own check) | port timing within 5 ps, early output within 30 ps | fails on output arcs (pending) | fails on output arcs (pending) |
+| View read-back (own check) | port timing within 5 ps, early output within 30 ps | pass; early outputs within 29.1 ps at SS | pass; early outputs within 29.1 ps at SS |
 | Protocol and pipeline models | pass | pass | pass (`make model`, 6 runs of both steppings) |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (electrical) | SIGNOFF FAIL (routing, electrical, record) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
 ENTRIES is 16. At 32 the netlist has 84,367 cells, about 101,000 placed, above the ceiling of
-100,000 (run 01). At 16 the design places about 83,000 cells (82,964 routed in run 08) against the requirements'
+100,000 (run 01). At 16 the design places about 83,000 cells (83,079 routed in run 11) against the requirements'
 estimate of about 50,000, because the channel, the reorder buffer, the grouper, the crossbars
 and the ingress do not scale with ENTRIES (the specification, section Sizing status). The
 function is neither padded nor cut to reach a count.
@@ -78,10 +78,10 @@ Verilog, KLayout, GNU patch and, for `make model` only, Debian's `rumur`.
 | `make signoff` | Both steppings: every A stage to GDS and the hand-off views, the B synthesis, the B stepping's ECO on the final A database and its views, both whole sign-off runs (`gsu` with `--record`, report in `build/signoff/gsu/` and figures in `runs/signoff.csv`; `gsu_b` in `build/signoff/gsu_b/`), then the own checks of each. It fails while anything is open. In run 08 the A stages took about 2 h on 15 cores, each sign-off run about 40 min and the ECO 17 min. |
 | `make bench`, `make mutants`, `make coverage` | Single sign-off checks on the RTL. |
 | `make synth` | ORFS synthesis to `build/gsu/1_synth.v`. |
-| `make floorplan`, `make place`, `make stitch`, `make cts`, `make route`, `make eco`, `make final`, `make gds` | The own Tcl stages in `flow/stages/`, each saving a database in `build/gsu/`; a stage reruns only when the content of its inputs changes. `make eco` swaps thresholds on the routed database without moving a wire, and the stage after it slows the scan enable tree's short branches in `shift`. Routing and the ECO run on 8 threads, the other stages on 4. |
-| `make views` | The A stepping's hand-off views in `build/gsu/views/`: Liberty models at SS and FF (one corner a session, without port drivers), the abstract LEF, the SDC of each mode, and copies of the GDS, netlist and SPEF. `make views-b` writes the same for the B stepping in `build/gsu_b/views/`. |
+| `make floorplan`, `make place`, `make stitch`, `make cts`, `make route`, `make eco`, `make final`, `make gds` | The own Tcl stages in `flow/stages/`, each saving a database in `build/gsu/`; a stage reruns only when the content of its inputs changes. `make eco` first runs a repair stage on the extracted wires of the route, which splits wide nets near the slew limit and pads short hold paths with new buffers, then routes the design again. The ECO itself swaps thresholds without moving a wire, and the stage after it slows the scan enable tree's short branches in `shift`. Routing and the ECO run on 8 threads, the other stages on 4. |
+| `make views` | The A stepping's hand-off views in `build/gsu/views/`: Liberty models at SS and FF (one corner a session, without the SDC's port drivers and loads, each output's load tables timed on the routed block), the abstract LEF, the SDC of each mode, and copies of the GDS, netlist and SPEF. `make views-b` writes the same for the B stepping in `build/gsu_b/views/`. |
 | `make gsu_b_sources`, `make gsu_b_synth` | The B stepping's RTL and bench: `eco/rtl.patch` and `eco/tb.patch` applied to copies in `build/gsu_b/`, and their synthesis with the A settings. |
-| `make respin` | The B stepping's metal-only ECO (`flow/stages/7_eco_b.tcl`): spare cells rewired on the final A database, only the touched nets routed, written to `build/gsu_b/` with its GDS. |
+| `make respin` | The B stepping's metal-only ECO (`flow/stages/7_eco_b.tcl`): spare cells rewired on the final A database, only the touched nets routed with every other wire held, the result checked around them by the router's own checker (a held net in a violation is routed again), written to `build/gsu_b/` with its GDS. |
 | `make check-eco-gates`, `make check-xor` | Spare gates per change (at most 30, with the used-spare table and picture in `runs/used_spares.*`), and the XOR of both steppings' GDS below M1; each has a `-bad` case that must fail. |
 | `make check-views` | Reads the abstract LEF and each Liberty back through a top wrapper and compares the port timing with the routed block's (`VIEWS_DIR=` names the stepping's views). |
 | `make check-floorplan` | Holds the stitched design to the floorplan, scan and spare targets. |
@@ -113,24 +113,21 @@ views in each `views/` folder.
 
 ## Open items
 
-Every miss of the sign-off runs has a row in `signoff/pending` with its figure. From run 08:
+Every miss of the sign-off runs has a row in `signoff/pending` with its figure. From runs 11 and 12:
 
-- Slew: 72 pins over the Liberty's 320 ps at SS (87 at FF) in both steppings, on a few wide
-  fan-outs that placement repair built, the worst a BUFx24 driving 119 pins. Repair at global route
-  saw no miss at its estimate, and the detailed route's wires pushed them over. The threshold ECO
-  cannot rebuffer, so the fix is repair with a slew margin before routing, in a new route.
-- Closing margin for hold: +3.3 ps at FF against the specification's 5 ps, on one scan link
-  (`u_match.r4_lanes[5]` to `u_group.grp_lanes[7]/SI`). Setup keeps +12.5 ps against 10 ps.
-- View read-back: the Liberty models carry one clock-to-output arc per output, from the late path,
-  so outputs read up to 48 ps slower than the routed block at SS and their early figure up to 32 ps
-  above the block's at FF. Inputs and clock insertion agree within 0.1 ps. The integration notes
-  give the margin the top must keep at the block's outputs.
+- Closing margin for hold: +4.7 ps at FF against the specification's 5 ps, on the path from
+  `scan_in[19]` through its port buffer to `u_drain.stage_cols[3][3]/SI`, whose cells are all RVT, so
+  the threshold ECO cannot slow it. Setup keeps +12.7 ps against 10 ps. A higher hold aim in the
+  repair stage on the routed database is the next step; it was not run.
 - Hold buffers: 7,928 from repair after the tree, most of them at input ports whose minimum input delay is 0 after the
   mean clock arrival; a minimum budget agreed with the neighbours would remove most of them
   (run 08's record, section Clock tree).
+- The Liberty views carry one clock-to-output arc per output, from the late path, so their early
+  figure lies up to 29.1 ps above the block's at SS. The integration notes give the margin the top must
+  keep at the block's outputs.
 - The four-state reset simulation runs on the A RTL only; the B RTL changes no reset.
-- The frozen table of `gsu_b` holds V6 and M7 but not M1 to M6, because the respin's 21 rerouted
+- The frozen table of `gsu_b` holds V6 and M7 but not M1 to M6, because the respin's rerouted
   nets reach them (run 09's record).
 - The hand-off views were read back by OpenROAD and OpenSTA through a top wrapper; no other tool
   read them.
-- Release 1.0 is not declared, since neither stepping is signed off.
+- Release 1.0 is not declared, since the closing hold margin is missed.
