@@ -1026,4 +1026,4 @@ What was not checked
 * The LEF check compares pin names, count, directions, supply pins and size with the netlist and the die. Pin
   positions in the LEF were not compared with the database.
 * Static drop was measured at the workload's power only. Current density was not judged.
-* The B stepping's views have not been written or read back.
+* The B stepping's views were written and read back the same way (run 12), and pass at both corners.

@@ -75,7 +75,7 @@ Verilog, KLayout, GNU patch and, for `make model` only, Debian's `rumur`.
 | Command | What it does |
 |---|---|
 | `make ci` | The landing test: `signoff run signoff/gsu.toml --only lock,design,bench,mutants,coverage`, the patched B sources and `signoff run signoff/gsu_b.toml --only design`, synthesis, the own stages through timing-driven placement and scan stitching (which stop on an illegal or unplanned macro, an untapped row or an unconnected supply pin), `signoff run --early` on the placed database (which fails on an unconstrained endpoint or an SDC name that matches nothing), the floorplan and scan check, the four-state reset simulation and the scan shift simulation, each with its failing cases. `.ci/run` installs the packages and calls it; on 15 cores it took 23 minutes at commit ceb09b3, and 29 minutes at 023b236 with a sign-off run beside it. |
-| `make signoff` | Both steppings: every A stage to GDS and the hand-off views, the B synthesis, the B stepping's ECO on the final A database and its views, both whole sign-off runs (`gsu` with `--record`, report in `build/signoff/gsu/` and figures in `runs/signoff.csv`; `gsu_b` in `build/signoff/gsu_b/`), then the own checks of each. It fails while anything is open. In run 08 the A stages took about 2 h on 15 cores, each sign-off run about 40 min and the ECO 17 min. |
+| `make signoff` | Both steppings: every A stage to GDS and the hand-off views, the B synthesis, the B stepping's ECO on the final A database and its views, both whole sign-off runs (`gsu` with `--record`, report in `build/signoff/gsu/` and figures in `runs/signoff.csv`; `gsu_b` in `build/signoff/gsu_b/`), then the own checks of each. It fails while anything is open. In run 08 the A stages took about 2 h on 15 cores; the repair stage on the routed database adds about 30 min (run 10). In runs 11 and 12 the two sign-off runs, side by side, took 55 and 73 min, and the B stepping's ECO 24 min. |
 | `make bench`, `make mutants`, `make coverage` | Single sign-off checks on the RTL. |
 | `make synth` | ORFS synthesis to `build/gsu/1_synth.v`. |
 | `make floorplan`, `make place`, `make stitch`, `make cts`, `make route`, `make eco`, `make final`, `make gds` | The own Tcl stages in `flow/stages/`, each saving a database in `build/gsu/`; a stage reruns only when the content of its inputs changes. `make eco` first runs a repair stage on the extracted wires of the route, which splits wide nets near the slew limit and pads short hold paths with new buffers, then routes the design again. The ECO itself swaps thresholds without moving a wire, and the stage after it slows the scan enable tree's short branches in `shift`. Routing and the ECO run on 8 threads, the other stages on 4. |
