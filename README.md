@@ -17,12 +17,15 @@ pin count. The routed picture is in the run record (runs/10_routed_repair_eco.rs
 
 ## Targets and results
 
-The A stepping is **signed off**: the whole `signoff run` of `gsu` on run 11 (commit 14057ea, stage files
-and configuration) ended in SIGNOFF PASS with `--record`, and every own check passes on its final database.
-The B stepping is **signed off** too: the whole `signoff run` of `gsu_b` on its respin of run 11 (run 12) ended in SIGNOFF PASS with `--record`, and its own checks pass. One target of the
-specification that the sign-off command does not judge is missed: the closing hold margin of 5 ps, by
-0.3 ps at FF on one scan input port path (pending row `margins`). The A column is from run 11 and the B
-column from run 12; their records in `runs/` name the commits.
+Both steppings pass sign-off. The whole `signoff run` of `gsu` on run 11 (commit 14057ea, stage files and
+configuration) ended in SIGNOFF PASS with `--record`, and every own check passes on its final database. The
+whole `signoff run` of `gsu_b` on its respin of run 11 (run 12) ended in SIGNOFF PASS with `--record`, and
+its own checks pass. The design is still not signed off at every target of the specification: the closing
+hold margin of 5 ps, which the sign-off command does not judge, is missed by 0.3 ps at FF on one scan input
+port path in both steppings (pending row `margins`). The A column is from run 11 and the B column from run
+12; their records in `runs/` name the commits. Run 11 reuses run 08's stages up to detailed routing, whose
+inputs did not change, and runs the later stages of the committed files; one `make signoff` from a clean
+checkout was not run in one go.
 
 | Target | Limit | A stepping (`gsu`) | B stepping (`gsu_b`) |
 |---|---|---|---|
