@@ -5,6 +5,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 CONFIG := signoff/gsu.toml
 SIGNOFF_CORES ?= 8
+# Threads of each of the two sign-off runs that make signoff runs side by side
+SIGNOFF_PAIR_CORES ?= 7
 
 .PHONY: all ci bench mutants coverage early model unit signoff signoff-run signoff-run-b views-b own-checks own-checks-b check-floorplan check-floorplan-bad \
   check-reset check-reset-bad check-scan check-scan-bad picture clean
@@ -76,11 +78,11 @@ ci:
 
 # Whole sign-off of both steppings: every stage to GDS, the B stepping's ECO, the views, both sign-off runs,
 # then the project's own checks
-# The own checks run even when a sign-off run fails, so that every figure is there; make still fails.
+# The two sign-off runs go side by side. The own checks run even when a sign-off run fails, so that every
+# figure is there; make still fails.
 signoff: gds views gsu_b_synth respin views-b
 	@status=0; \
-	$(MAKE) signoff-run || status=1; \
-	$(MAKE) signoff-run-b || status=1; \
+	$(MAKE) -k -j 2 SIGNOFF_CORES=$(SIGNOFF_PAIR_CORES) signoff-run signoff-run-b || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) own-checks-b || status=1; \
 	exit $$status
