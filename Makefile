@@ -9,7 +9,7 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_PAIR_CORES ?= 7
 
 .PHONY: all ci bench mutants coverage early model unit signoff signoff-run signoff-run-b views-b own-checks own-checks-b check-floorplan check-floorplan-bad \
-  check-reset check-reset-bad check-scan check-scan-bad picture clean
+  check-reset check-reset-bad check-reset-b check-reset-b-bad check-scan check-scan-bad picture clean
 
 all: ci
 
@@ -53,6 +53,13 @@ check-reset:
 check-reset-bad:
 	bash tests/reset/run.sh --case tests/cases/reset_enable_without_reset.sed
 	bash tests/reset/run.sh --case tests/cases/reset_cmd_valid_without_port_reset.sed
+
+# The same simulation of the B stepping's patched RTL, and one failing case applied to it
+check-reset-b: gsu_b_sources
+	RESET_RTL=$(GSU_B_RESULTS)/rtl RESET_NAME=gsu_b bash tests/reset/run.sh
+
+check-reset-b-bad: gsu_b_sources
+	RESET_RTL=$(GSU_B_RESULTS)/rtl RESET_NAME=gsu_b bash tests/reset/run.sh --case tests/cases/reset_enable_without_reset.sed
 
 # Scan shift through every chain of the stitched netlist, and its failing case
 SCAN_NETLIST ?= $(PLACE_RESULTS)/3_5_stitch.v
@@ -129,6 +136,7 @@ own-checks-b: $(RESPIN_RESULTS)/6_final.odb
 	CLOCK_DB=$(RESPIN_RESULTS)/6_final.odb GSU_SPEF_SLOW=$(RESPIN_RESULTS)/6_final.spef \
 	  GSU_SPEF_FAST=$(RESPIN_RESULTS)/6_final.spef $(MAKE) clock-report || status=1; \
 	$(MAKE) check-scan SCAN_NETLIST=$(RESPIN_RESULTS)/6_final.v || status=1; \
+	$(MAKE) check-reset-b check-reset-b-bad || status=1; \
 	$(MAKE) check-views VIEWS_DIR=$(VIEWS_B) || status=1; \
 	exit $$status
 

@@ -11,9 +11,12 @@ if [ "${1:-}" = "--case" ]; then
     exit 1
   fi
 fi
-name=gsu
+# RESET_RTL names another folder of the same files, such as the B stepping's patched copy, and RESET_NAME
+# the result folder of that run
+rtl_dir=${RESET_RTL:-rtl}
+name=${RESET_NAME:-gsu}
 if [ -n "$case_file" ]; then
-  name=$(basename "$case_file" .sed)
+  name=${RESET_NAME:+${RESET_NAME}_}$(basename "$case_file" .sed)
 fi
 out=build/reset/$name
 rm -rf "$out"
@@ -21,15 +24,22 @@ mkdir -p "$out/rtl"
 
 # Copy the RTL, and apply a failing case to the copy only
 files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-cp $files "$out/rtl/"
+for file in $files; do
+  if [ ! -f "$rtl_dir/$(basename "$file")" ]; then
+    echo "reset: FAIL $rtl_dir/$(basename "$file") does not exist"
+    exit 1
+  fi
+  cp "$rtl_dir/$(basename "$file")" "$out/rtl/"
+done
+echo "reset: RTL from $rtl_dir"
 if [ -n "$case_file" ]; then
   echo "reset: applying $case_file to a copy of the RTL"
   sed -i -f "$case_file" "$out"/rtl/*.sv
-  if diff -q -r rtl "$out/rtl" > /dev/null; then
+  if diff -q -r "$rtl_dir" "$out/rtl" > /dev/null; then
     echo "reset: FAIL the case $case_file changed nothing"
     exit 1
   fi
-  diff -r rtl "$out/rtl" | grep '^[<>]'
+  diff -r "$rtl_dir" "$out/rtl" | grep '^[<>]'
 fi
 
 # Convert the RTL to plain Verilog, since Icarus cannot read all of its SystemVerilog
