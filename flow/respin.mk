@@ -92,8 +92,30 @@ check-xor-bad:
 
 .PHONY: check-eco-gates check-eco-gates-bad check-xor check-xor-bad
 
+# The [frozen] except list of signoff/gsu_b.toml: the respin's touched nets, written and compared
+FROZEN_TOUCHED = $(RESPIN_RESULTS)/eco_b_route/touched_nets.txt
+frozen-except:
+	$(PYTHON_EXE) scripts/frozen_except.py $(FROZEN_TOUCHED) $(CONFIG_B)
+
+check-frozen-except:
+	$(PYTHON_EXE) scripts/frozen_except.py $(FROZEN_TOUCHED) $(CONFIG_B) --check
+
+# Show that the comparison fails when the respin touched one net more than the list excepts
+check-frozen-except-bad:
+	@mkdir -p $(RESPIN_LOGS)
+	@cat $(FROZEN_TOUCHED) tests/cases/frozen_except_extra_net.txt > $(RESPIN_LOGS)/touched_nets_bad.txt
+	@$(PYTHON_EXE) scripts/frozen_except.py $(RESPIN_LOGS)/touched_nets_bad.txt $(CONFIG_B) --check \
+	  > $(RESPIN_LOGS)/frozen_except_bad.log 2>&1; \
+	status=$$?; cat $(RESPIN_LOGS)/frozen_except_bad.log; \
+	if [ $$status -eq 0 ]; then echo "check-frozen-except-bad: the comparison passed an extra net"; exit 1; fi; \
+	grep -q "not excepted: u_channel.not_touched_by_the_eco" $(RESPIN_LOGS)/frozen_except_bad.log || \
+	  { echo "check-frozen-except-bad: the comparison failed for another reason"; exit 1; }; \
+	echo "check-frozen-except-bad: failed as expected"
+
+.PHONY: frozen-except check-frozen-except check-frozen-except-bad
+
 # Every check of the respin that signoff does not make
-respin-checks: check-eco-gates check-eco-gates-bad check-xor check-xor-bad
+respin-checks: check-eco-gates check-eco-gates-bad check-xor check-xor-bad check-frozen-except check-frozen-except-bad
 
 .PHONY: respin-checks
 
