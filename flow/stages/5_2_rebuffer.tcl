@@ -117,14 +117,9 @@ foreach entry $wide {
 set split_nets [llength $wide]
 puts "split $split_nets nets with $split_buffers buffers"
 
-# Mend what is left with a margin, and pad hold to 12 ps with few buffers
-# The detailed route below routes every net again, which moves clock arrivals and the clock's mean arrival
-# that the port budgets follow. In run 11 a scan-in port path that this stage saw at 7 ps or more came out
-# at +1.8 ps at FF once routed again, and +4.7 ps at sign-off after the threshold ECO, against the closing
-# margin of 5 ps. Its cells were all RVT, so the ECO could not slow it further. Padding to 12 ps here leaves
-# room for that move; the threshold ECO keeps its 7 ps aim.
+# Mend what is left with a margin, and hold to the threshold ECO's 7 ps at FF with few buffers
 set eco_slew_margin 20
-set eco_hold_margin 12
+set eco_hold_margin 7
 repair_design -slew_margin $eco_slew_margin -cap_margin 10 -verbose
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 1 -verbose
 

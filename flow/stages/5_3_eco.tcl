@@ -2,6 +2,7 @@
 
 set stage_dir [file dirname [info script]]
 source $stage_dir/finish.tcl
+source $stage_dir/eco_route.tcl
 load_finish_stage 5_2_rebuffer.odb 1
 set block [ord::get_db_block]
 set_routing_rc
@@ -218,6 +219,100 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 # Mend what the slower cells took from setup, leaving those cells alone
 sta::delays_invalid
 setup_rounds "setup after hold"
+
+# Pad each hold path that is still short of the aim with one buffer at its endpoint, and route only its nets
+# The repair stage before pads hold on its own estimate and then routes every net again, which moves clock
+# arrivals and the mean arrival that the port budgets follow. In run 11 the path from scan_in[19] to
+# u_drain.stage_cols[3][3]/SI came out of that route at +1.8 ps at FF, and a slower threshold took it to +4.9 ps
+# only, since every cell on it was then RVT: sign-off read +4.7 ps against the closing margin of 5 ps. A buffer
+# in front of the endpoint adds its own delay at every corner; it goes in only where setup at the endpoint has
+# the room, and its nets are routed with every other wire held (eco_route.tcl), as the B stepping's are.
+set hold_pad_buffer BUFx2_ASAP7_75t_R
+set hold_pad_room 40.0
+set hold_pad_limit 50
+if {[get_lib_cells */$hold_pad_buffer] eq {}} {
+  error "no $hold_pad_buffer in the libraries"
+}
+sta::delays_invalid
+set short [dict create]
+dict for {endpoint slack} [hold_slacks] {
+  if {[sta::time_sta_ui $slack] < $eco_hold_target} {
+    dict set short $endpoint [sta::time_sta_ui $slack]
+  }
+}
+puts "hold pad: [dict size $short] endpoints under $eco_hold_target ps at SS or FF after the threshold swaps"
+if {[dict size $short] > $hold_pad_limit} {
+  error "hold pad: [dict size $short] endpoints short of the aim, more than the $hold_pad_limit this step pads"
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set pads 0
+set touched {}
+dict for {endpoint slack} $short {
+  if {[get_ports -quiet $endpoint] ne {}} {
+    puts [format "hold pad: port %s at %.1f ps left alone" $endpoint $slack]
+    continue
+  }
+  set pin [get_pins $endpoint]
+  set room [get_property $pin slack_max]
+  if {$room eq "" || $room eq "INF"} {
+    set room 1e9
+  }
+  if {$room < $hold_pad_room} {
+    puts [format "hold pad: %s at %.1f ps left alone, setup room %.1f ps" $endpoint $slack $room]
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  lappend touched [get_full_name $net]
+  set term [$block findITerm $endpoint]
+  lassign [$term getAvgXY] found x y
+  set name hold_pad_$pads
+  insert_buffer -buffer_cell $hold_pad_buffer -load_pins $pin -location [list [um $x] [um $y]] \
+    -buffer_name $name -net_name $name
+  lappend touched $name
+  puts [format "hold pad: %s at %.1f ps, setup room %.1f ps: %s" $endpoint $slack $room $name]
+  incr pads
+}
+if {$pads > 0} {
+  # Place the new buffers only, with every other cell where it is
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      error "hold pad: $name changed master or place"
+    }
+  }
+  global_connect
+  set touched [eco_route $touched [stage_path eco_hold_route] [stage_path reports/route_drc_eco_hold.rpt]]
+  puts "hold pad: $pads buffers, [llength $touched] nets routed again: $touched"
+  if {![design_is_routed]} {
+    error "the design has unrouted nets"
+  }
+  check_antennas -report_file [stage_path reports/route_antennas_eco_hold.rpt]
+
+  # Extract the new wires in a session of their own, for this report and the next stages
+  write_stage 5_3_eco.odb
+  set spef [stage_path 5_3_eco.spef]
+  exec env EXTRACT_DB=5_3_eco.odb EXTRACT_SPEF=5_3_eco.spef \
+    openroad -no_init -exit [file join $stage_dir extract.tcl] >@ stdout 2>@ stderr
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+  read_sdc $::env(PLACE_SDC)
+}
+puts "hold pad: $pads buffers"
 
 # Time the whole design afresh, as the next stage will
 # Incremental timing after the slower swaps once read -711 ps of setup slack that a fresh session did not see.
