@@ -266,9 +266,8 @@ dict for {endpoint slack} $short {
   }
   set net [get_nets -of_objects $pin]
   lappend touched [get_full_name $net]
-  set slash [string last / $endpoint]
-  set term [[$block findInst [string range $endpoint 0 [expr {$slash - 1}]]] findITerm \
-    [string range $endpoint [expr {$slash + 1}] end]]
+  # The database escapes the brackets of instance names, so the pin is found through the timer
+  set term [sta::sta_to_db_pin $pin]
   lassign [$term getAvgXY] found x y
   set name hold_pad_$pads
   insert_buffer -buffer_cell $hold_pad_buffer -load_pins $pin -location [list [um $x] [um $y]] \
