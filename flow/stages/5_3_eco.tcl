@@ -264,16 +264,23 @@ dict for {endpoint slack} $short {
     puts [format "hold pad: %s at %.1f ps left alone, setup room %.1f ps" $endpoint $slack $room]
     continue
   }
-  set net [get_nets -of_objects $pin]
-  lappend touched [get_full_name $net]
   # The database escapes the brackets of instance names, so the pin is found through the timer
   set term [sta::sta_to_db_pin $pin]
   lassign [$term getAvgXY] found x y
-  set name hold_pad_$pads
+  set old_net [[$term getNet] getName]
+  # insert_buffer appends a number to the names that it is given
   insert_buffer -buffer_cell $hold_pad_buffer -load_pins $pin -location [list [um $x] [um $y]] \
-    -buffer_name $name -net_name $name
-  lappend touched $name
-  puts [format "hold pad: %s at %.1f ps, setup room %.1f ps: %s" $endpoint $slack $room $name]
+    -buffer_name hold_pad_$pads -net_name hold_pad_$pads
+  set new_net [$term getNet]
+  lappend touched $old_net [$new_net getName]
+  set buffer {}
+  foreach net_term [$new_net getITerms] {
+    if {[$net_term isOutputSignal]} {
+      set buffer [[$net_term getInst] getName]
+    }
+  }
+  puts [format "hold pad: %s at %.1f ps, setup room %.1f ps: buffer %s on net %s, driven from %s" $endpoint \
+    $slack $room $buffer [$new_net getName] $old_net]
   incr pads
 }
 if {$pads > 0} {
