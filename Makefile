@@ -85,10 +85,13 @@ ci:
 
 # Whole sign-off of both steppings: every stage to GDS, the B stepping's ECO, the views, both sign-off runs,
 # then the project's own checks
+# The except list of the B stepping's [frozen] table is written from its respin's touched nets first, like
+# runs/signoff.csv a file that the run writes into the checkout, to be committed with the run's record.
 # The two sign-off runs go side by side. The own checks run even when a sign-off run fails, so that every
 # figure is there; make still fails.
 signoff: gds views gsu_b_synth respin views-b
 	@status=0; \
+	$(MAKE) frozen-except || status=1; \
 	$(MAKE) -k -j 2 SIGNOFF_CORES=$(SIGNOFF_PAIR_CORES) signoff-run signoff-run-b || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) own-checks-b || status=1; \
