@@ -35,7 +35,7 @@ checkout was not run in one go.
 | Gate simulation, synthesized and final netlist | pass | pass (24 items) | pass (24 items) |
 | Equivalence, final to synthesized netlist | pass | pass | pass |
 | Final netlist against the RTL | pass | pass, 11,425 registers | pass, against the B RTL |
-| Frozen layout (B only) | placement, base layers, pins, outline, V6 and M7 unchanged | | pass (9 items): 0 cells added, removed, resized or moved; 24 nets rerouted |
+| Frozen layout (B only) | placement, base layers, pins, outline unchanged; M1 to M7 and their vias unchanged but for the respin's touched nets | | pass (9 items): 0 cells added, removed, resized or moved; 24 nets rerouted |
 | Setup at SS, `func`, extracted | at least 10 ps (closing margin) | +12.7 ps | +13.2 ps |
 | Setup at SS, `shift` | at least 10 ps | +1,597 ps | +1,598 ps |
 | Hold, every mode and corner | at least 5 ps (closing margin) | +4.7 ps at FF, margin missed by 0.3 ps | +4.7 ps at FF, margin missed by 0.3 ps |
@@ -85,10 +85,10 @@ Verilog, KLayout, GNU patch and, for `make model` only, Debian's `rumur`.
 | `make views` | The A stepping's hand-off views in `build/gsu/views/`: Liberty models at SS and FF (one corner a session, without the SDC's port drivers and loads, each output's load tables timed on the routed block), the abstract LEF, the SDC of each mode, and copies of the GDS, netlist and SPEF. `make views-b` writes the same for the B stepping in `build/gsu_b/views/`. |
 | `make gsu_b_sources`, `make gsu_b_synth` | The B stepping's RTL and bench: `eco/rtl.patch` and `eco/tb.patch` applied to copies in `build/gsu_b/`, and their synthesis with the A settings. |
 | `make respin` | The B stepping's metal-only ECO (`flow/stages/7_eco_b.tcl`): spare cells rewired on the final A database, only the touched nets routed with every other wire held, the result checked around them by the router's own checker (a held net in a violation is routed again), written to `build/gsu_b/` with its GDS. |
-| `make check-eco-gates`, `make check-xor` | Spare gates per change (at most 30, with the used-spare table and picture in `runs/used_spares.*`), and the XOR of both steppings' GDS below M1; each has a `-bad` case that must fail. |
+| `make check-eco-gates`, `make check-xor`, `make check-frozen-except` | Spare gates per change (at most 30, with the used-spare table and picture in `runs/used_spares.*`), the XOR of both steppings' GDS below M1, and the comparison of the `[frozen]` except list in `signoff/gsu_b.toml` with the respin's touched nets (`make frozen-except` writes it); each has a `-bad` case that must fail. |
 | `make check-views` | Reads the abstract LEF and each Liberty back through a top wrapper and compares the port timing with the routed block's (`VIEWS_DIR=` names the stepping's views). |
 | `make check-floorplan` | Holds the stitched design to the floorplan, scan and spare targets. |
-| `make check-reset`, `make check-scan` | The four-state reset simulation of the RTL (Icarus) and the scan shift simulation through every chain (Icarus with the kit's cell models). |
+| `make check-reset`, `make check-scan` | The four-state reset simulation of the RTL (Icarus) and the scan shift simulation through every chain (Icarus with the kit's cell models). `make check-reset-b` runs the reset simulation on the B stepping's patched RTL. |
 | `make clock-report` | Skew, insertion delay and SRAM clock offsets at SS and FF (`CLOCK_DB=` names the database). |
 | `make picture` | The floorplan picture above, from the database with the power grid. |
 | `make unit` | Unit benches of single modules in `tests/unit/`. |
