@@ -262,7 +262,9 @@ rewire $rdata_flop D $rdata_new
 puts "spares used: [llength $used_spares] ([join $used_spares {, }])"
 
 # Reroute the touched nets with every other net's wiring held, and check the rules around them
-set touched_nets [eco_route $touched_nets [stage_path eco_b_route] [stage_path reports/route_drc_eco_b.rpt]]
+# Up to 6 check rounds: run 13's respin left 3 violations at touched nets after the default 3 (16, 54, then 3, as
+# held neighbours joined)
+set touched_nets [eco_route $touched_nets [stage_path eco_b_route] [stage_path reports/route_drc_eco_b.rpt] 6]
 puts "touched nets: [llength $touched_nets]"
 
 # Fill any gap, which should find none, and connect the supplies

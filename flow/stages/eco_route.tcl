@@ -116,9 +116,7 @@ proc eco_net_box {net margin} {
 
 # Route the touched nets with every other wire held, copy them back and check them
 # Returns the touched nets of the last round, which grow by the held nets that the router or the checker named.
-# Run 13's B respin left 3 violations at touched nets after 3 rounds (16, 54, then 3, as held neighbours joined),
-# so up to 6 rounds are allowed.
-proc eco_route {touched_nets route_dir drc_report {rounds 6}} {
+proc eco_route {touched_nets route_dir drc_report {rounds 3}} {
   global eco_route_dir
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -210,7 +208,6 @@ proc eco_route {touched_nets route_dir drc_report {rounds 6}} {
     set touched_nets [lsort -unique [concat $touched_nets $joined]]
   }
   file delete -force $route_dir/check.odb
-  set last [expr {min($round, $rounds)}]
-  puts "ECO route: WARNING violations at touched nets remain after $last rounds, see $route_dir/check_round$last.rpt"
+  puts "ECO route: WARNING violations at touched nets remain after $round rounds, see $route_dir/check_round$round.rpt"
   return $touched_nets
 }
