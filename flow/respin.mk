@@ -92,19 +92,27 @@ check-xor-bad:
 
 .PHONY: check-eco-gates check-eco-gates-bad check-xor check-xor-bad
 
-# The [frozen] except list of signoff/gsu_b.toml: the respin's touched nets, written and compared
+# The [frozen] except list of signoff/gsu_b.toml: the respin's touched nets whose wiring changed, written and
+# compared. The route check can name a held net that the router puts back where it was, and sign-off fails an
+# except name that matches no change, so the wiring of each touched net is compared with the A stepping's first.
 FROZEN_TOUCHED = $(RESPIN_RESULTS)/eco_b_route/touched_nets.txt
-frozen-except:
-	$(PYTHON_EXE) scripts/frozen_except.py $(FROZEN_TOUCHED) $(CONFIG_B)
+FROZEN_CHANGED = $(RESPIN_RESULTS)/eco_b_route/changed_nets.txt
+frozen-changed:
+	CHANGED_BASE_DB=$(RESPIN_BASE)/6_final.odb CHANGED_DB=$(RESPIN_RESULTS)/6_final.odb \
+	  CHANGED_TOUCHED=$(FROZEN_TOUCHED) CHANGED_OUT=$(FROZEN_CHANGED) \
+	  $(OPENROAD) -no_init -exit scripts/changed_nets.tcl
 
-check-frozen-except:
-	$(PYTHON_EXE) scripts/frozen_except.py $(FROZEN_TOUCHED) $(CONFIG_B) --check
+frozen-except: frozen-changed
+	$(PYTHON_EXE) scripts/frozen_except.py $(FROZEN_CHANGED) $(CONFIG_B)
 
-# Show that the comparison fails when the respin touched one net more than the list excepts
-check-frozen-except-bad:
+check-frozen-except: frozen-changed
+	$(PYTHON_EXE) scripts/frozen_except.py $(FROZEN_CHANGED) $(CONFIG_B) --check
+
+# Show that the comparison fails when one net more changed than the list excepts
+check-frozen-except-bad: frozen-changed
 	@mkdir -p $(RESPIN_LOGS)
-	@cat $(FROZEN_TOUCHED) tests/cases/frozen_except_extra_net.txt > $(RESPIN_LOGS)/touched_nets_bad.txt
-	@$(PYTHON_EXE) scripts/frozen_except.py $(RESPIN_LOGS)/touched_nets_bad.txt $(CONFIG_B) --check \
+	@cat $(FROZEN_CHANGED) tests/cases/frozen_except_extra_net.txt > $(RESPIN_LOGS)/changed_nets_bad.txt
+	@$(PYTHON_EXE) scripts/frozen_except.py $(RESPIN_LOGS)/changed_nets_bad.txt $(CONFIG_B) --check \
 	  > $(RESPIN_LOGS)/frozen_except_bad.log 2>&1; \
 	status=$$?; cat $(RESPIN_LOGS)/frozen_except_bad.log; \
 	if [ $$status -eq 0 ]; then echo "check-frozen-except-bad: the comparison passed an extra net"; exit 1; fi; \
@@ -112,7 +120,7 @@ check-frozen-except-bad:
 	  { echo "check-frozen-except-bad: the comparison failed for another reason"; exit 1; }; \
 	echo "check-frozen-except-bad: failed as expected"
 
-.PHONY: frozen-except check-frozen-except check-frozen-except-bad
+.PHONY: frozen-changed frozen-except check-frozen-except check-frozen-except-bad
 
 # Every check of the respin that signoff does not make
 respin-checks: check-eco-gates check-eco-gates-bad check-xor check-xor-bad check-frozen-except check-frozen-except-bad

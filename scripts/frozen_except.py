@@ -3,18 +3,19 @@
 
 The B stepping's ECO reroutes only its touched nets: the nets of the spare cells that it connects, the nets
 that lose a pin to them, and the held neighbours that its route check names (flow/stages/eco_route.tcl). The
-respin writes that list to eco_b_route/touched_nets.txt. The configuration freezes layers M1 to M7 and their
-vias, and excepts exactly these nets, between the two marker lines below.
+respin writes that list to eco_b_route/touched_nets.txt, and scripts/changed_nets.tcl keeps those whose
+wiring differs from the A stepping's. The configuration freezes layers M1 to M7 and their vias, and excepts
+exactly these nets, between the two marker lines below.
 
-    frozen_except.py TOUCHED CONFIG           rewrite the list between the markers in CONFIG
-    frozen_except.py TOUCHED CONFIG --check   fail unless CONFIG already holds exactly that list
+    frozen_except.py CHANGED CONFIG           rewrite the list between the markers in CONFIG
+    frozen_except.py CHANGED CONFIG --check   fail unless CONFIG already holds exactly that list
 
 Exit status 1 on any difference or unreadable input.
 """
 import re
 import sys
 
-BEGIN = "# except: written by scripts/frozen_except.py from the respin's touched-net list; do not edit"
+BEGIN = "# except: written by scripts/frozen_except.py from the respin's changed nets; do not edit"
 END = "# end of the generated except list"
 NAME = re.compile(r"^[A-Za-z0-9_.\[\]$/]+$")
 
@@ -81,8 +82,8 @@ def main(argv):
         missing = sorted(set(names) - set(listed))
         extra = sorted(set(listed) - set(names))
         if missing or extra or block != wanted:
-            fail(f"{config} excepts {len(listed)} nets, the respin touched {len(names)}; "
-                 f"not excepted: {' '.join(missing) or 'none'}; excepted but not touched: {' '.join(extra) or 'none'}")
+            fail(f"{config} excepts {len(listed)} nets, the respin changed {len(names)}; "
+                 f"not excepted: {' '.join(missing) or 'none'}; excepted but not changed: {' '.join(extra) or 'none'}")
         print(f"frozen_except: pass, {config} excepts the {len(names)} nets of {touched}")
         return 0
     with open(config, "w") as handle:
