@@ -827,9 +827,19 @@ zero for setup and 10 ps for hold at the estimates, and the threshold ECO on the
 of setup and 7 ps of hold on the extracted wires, 2 ps above the sign-off margins for the difference between
 the flow's timing and sign-off's. The B stepping's ECO, tried on run 07's routed layout, rerouted 22 nets and
 left the worst setup and hold in ``func`` where they were (+3.2 ps at SS, +0.5 ps at FF, the flow's own
-timing with each stepping's SPEF), so no margin beyond these is kept. Run 11 keeps +12.7 ps of setup at SS
-and +4.7 ps of hold at FF at sign-off, so the hold margin is missed by 0.3 ps, on the path from ``scan_in[19]``
-through its port buffer to a scan input, whose cells are all RVT already.
+timing with each stepping's SPEF), so no margin beyond these is kept.
+
+Run 11 kept +12.7 ps of setup at SS and +4.7 ps of hold at FF at sign-off, so the hold margin was missed by
+0.3 ps, on the path from ``scan_in[19]`` through its port buffer to ``u_drain.stage_cols[3][3]/SI``. The port
+buffer drives a long wire to that scan input, and the repair stage on the routed database, which routes every
+net again, shortened it (17.9 fF and 24.7 ps of wire delay at FF before, 12.1 fF and 12.1 ps after), while
+every cell on the path was RVT already, so no slower threshold was left. The threshold ECO therefore ends by
+padding each endpoint still under its 7 ps hold aim at SS or FF with one BUFx2 (RVT) in front of the endpoint,
+where setup at that pin has at least 40 ps of room, and routes only the new buffer's two nets with every other
+wire held, as the B stepping's ECO does. Padding every endpoint to 12 ps in the repair stage instead asked for
+more than 884 buffers in a trial, since about a thousand endpoints lie between 7 and 12 ps at FF. Run 13, the
+first with the pad, padded one endpoint and keeps +13.3 ps of setup at SS and +7.0 ps of hold at FF at sign-off,
+in ``func`` and ``shift``; its B stepping (run 13b) keeps +12.9 ps and +7.0 ps.
 
 Slew on the routed design
 -------------------------
@@ -963,7 +973,7 @@ corner square is the square from (2.16, 2.16) to (92.88, 92.88) where the arms m
 Sizing status
 -------------
 
-.. list-table:: Placed at 16 entries (run 08 to placement, run 11 routed)
+.. list-table:: Placed at 16 entries (run 08 to placement, run 13 routed)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -975,17 +985,17 @@ Sizing status
      - 71,473
    * - Cells, routed
      - about 50,000, at most 100,000
-     - 83,079
+     - 83,072
    * - Utilization over the L, routed
      - 48% to 62%
      - 57.2%
    * - SLVT share of cells, routed
      - at most 32%
-     - 12.2%
+     - 12.3%
 
 The requirements estimate about 50,000 placed cells. At ``ENTRIES`` = 16, its smallest value, the design
-places about 80,000: 71,473 after placement, and 83,079 routed once the clock tree's 2,222 delay buffers,
-the hold buffers of repair and the 115 buffers of the repair on the routed database are in. The first synthesis (the run record First synthesis and the choice of
+places about 80,000: 71,473 after placement, and 83,072 routed in run 13 once the clock tree's delay buffers,
+the hold buffers of repair, the 108 buffers of the repair on the routed database and one hold pad are in. The first synthesis (the run record First synthesis and the choice of
 ENTRIES) puts about 45,600 of the synthesized cells in the units that do not scale with ``ENTRIES``: the
 channel, the reorder buffer, the grouper, the crossbars and the ingress. Those units carry the interface's
 widths (256-bit data in both directions, 64 response slots, eight lanes), so the estimate of 50,000 does not
@@ -1340,8 +1350,10 @@ The ECO script reads the routed A database, rewires spare cells only, reroutes t
 layers frozen, and writes the B database and GDS. The touched nets are routed in a session of their own that
 holds every other net as special wiring. That session's router does not check corner spacing against the held
 wires, so the result is checked around each touched net with the router's own checker, and a held net named in
-a violation is routed again with the touched nets. No instance is added, removed, resized or moved, and nothing
-below M1 changes. ``gsu_b`` uses the same limits with a frozen table (placement, base layers, pins, outline).
+a violation is routed again with the touched nets, for up to 6 rounds (run 13b needed 5). No instance is added,
+removed, resized or moved, and nothing below M1 changes. ``gsu_b`` uses the same limits with a frozen table:
+placement, base layers, pins, outline, and every routing layer from M1 to M7 with its vias, except the touched
+nets whose wiring changed, which ``make frozen-except`` writes from the respin (33 nets in run 13b).
 Its RTL is the A RTL with the patch in ``eco/`` applied to a copy, and the respin must be equivalent to it.
 ``make gsu_b_sources`` writes the patched copies of the RTL and testbench to ``build/gsu_b``, and ``make
 gsu_b_synth`` synthesizes the B RTL with the settings of the A stepping.

@@ -20,3 +20,5 @@ that gives the figure.
    10_routed_repair_eco, 99e57d0, threshold ECO (run 10), 12.1, -, 4.9, 0, -, -, -
    10_routed_repair_eco, 14057ea, sign-off (run 11), 12.7, 0, 4.7, 0, 0, 11318, 57.2%
    12_b_stepping_respin, 14057ea, sign-off (B stepping), 13.2, 0, 4.7, 0, 0, 11318, 57.2%
+   13_clean_signoff_run, 28a7005, sign-off (run 13), 13.3, 0, 7.0, 0, 0, 11318, 57.2%
+   13_clean_signoff_run, 7cfa0b1, sign-off (B stepping, run 13b), 12.9, 0, 7.0, 0, 0, 11318, 57.2%

@@ -9,23 +9,24 @@ metal only as the B stepping (level `gsu_b`).
 
 ![Floorplan](doc/floorplan.png)
 
-The floorplan (run 08's database, drawn by `make picture`; run 11 keeps it): the north-east notch is left to
+The floorplan (run 08's database, drawn by `make picture`; runs 11 and 13 keep it): the north-east notch is left to
 the channel controller, the eight banks lie in face-to-face pairs along the south arm, the two
 index queue macros stand in the west arm and the four reorder macros at the west edge. Red
 edges are the macros' pin sides; orange marks are the ports, named by interface with their
-pin count. The routed picture is in the run record (runs/10_routed_repair_eco.rst).
+pin count. The routed picture is in the run record (runs/13_clean_signoff_run.rst).
 
 ## Targets and results
 
-Both steppings pass sign-off. The whole `signoff run` of `gsu` on run 11 (commit 14057ea, stage files and
-configuration) ended in SIGNOFF PASS with `--record`, and every own check passes on its final database. The
-whole `signoff run` of `gsu_b` on its respin of run 11 (run 12) ended in SIGNOFF PASS with `--record`, and
-its own checks pass. The design is still not signed off at every target of the specification: the closing
-hold margin of 5 ps, which the sign-off command does not judge, is missed by 0.3 ps at FF on one scan input
-port path in both steppings (pending row `margins`). The A column is from run 11 and the B column from run
-12; their records in `runs/` name the commits. Run 11 reuses run 08's stages up to detailed routing, whose
-inputs did not change, and runs the later stages of the committed files; one `make signoff` from a clean
-checkout was not run in one go.
+Both steppings are signed off at their targets. Run 13 is `make signoff` in a fresh clone of the
+repository with an empty `build/`: its whole `signoff run` of `gsu` ended in SIGNOFF PASS with `--record`
+(28 checks), with +13.3 ps of setup at SS and +7.0 ps of hold at FF against the closing margins of 10 and
+5 ps, and every own check passes on its final database. The clone started at commit 2098258, stopped in the
+repair stage on the routed database, and went on at 28a7005 from that stage, the earlier stages unchanged.
+Its B stepping's respin left 3 violations after its route check's 3 rounds, so the B stepping was respun
+again on run 13's final A database with up to 6 rounds (commit 6054c07, 0 violations after 5) and signed
+off with commit 7cfa0b1 (run 13b): its whole `signoff run` of `gsu_b` ended in SIGNOFF PASS with `--record` (30 checks), with +12.9 ps of setup and +7.0 ps of hold, and its own checks pass. `signoff run --release` of `gsu` on run 13 also ended in SIGNOFF PASS (29 checks). The A column is from run 13 and
+the B column from run 13b (record `runs/13_clean_signoff_run.rst`). So neither stepping comes from one
+`make signoff` at one commit; each step ran from committed files.
 
 | Target | Limit | A stepping (`gsu`) | B stepping (`gsu_b`) |
 |---|---|---|---|
@@ -35,32 +36,32 @@ checkout was not run in one go.
 | Gate simulation, synthesized and final netlist | pass | pass (24 items) | pass (24 items) |
 | Equivalence, final to synthesized netlist | pass | pass | pass |
 | Final netlist against the RTL | pass | pass, 11,425 registers | pass, against the B RTL |
-| Frozen layout (B only) | placement, base layers, pins, outline unchanged; M1 to M7 and their vias unchanged but for the respin's touched nets | | pass (9 items): 0 cells added, removed, resized or moved; 24 nets rerouted |
-| Setup at SS, `func`, extracted | at least 10 ps (closing margin) | +12.7 ps | +13.2 ps |
-| Setup at SS, `shift` | at least 10 ps | +1,597 ps | +1,598 ps |
-| Hold, every mode and corner | at least 5 ps (closing margin) | +4.7 ps at FF, margin missed by 0.3 ps | +4.7 ps at FF, margin missed by 0.3 ps |
-| Slew and capacitance | Liberty's 320 ps and limits | 0 pins over; worst 255 ps at SS | 0 pins over |
-| Clock-pin slew at TT | at most 60 ps | 52.9 ps | 52.9 ps |
-| Clock skew at the flops (own check) | at most 47 ps at SS and FF | 40.1 ps at SS, 33.4 ps at FF | 40.1 ps at SS, 33.5 ps at FF |
-| Clock insertion (own check) | at most 400 ps | 345.3 ps at SS | 345.3 ps at SS |
+| Frozen layout (B only) | placement, base layers, pins, outline unchanged; M1 to M7 and their vias unchanged but for the respin's changed nets | | pass (21 items): 0 cells added, removed, resized or moved; 33 nets rerouted |
+| Setup at SS, `func`, extracted | at least 10 ps (closing margin) | +13.3 ps | +12.9 ps |
+| Setup at SS, `shift` | at least 10 ps | +1,599 ps | +1,598 ps |
+| Hold, every mode and corner | at least 5 ps (closing margin) | +7.0 ps at FF | +7.0 ps at FF |
+| Slew and capacitance | Liberty's 320 ps and limits | 0 pins over; worst 251 ps at SS | 0 pins over; worst 251 ps at SS |
+| Clock-pin slew at TT | at most 60 ps | 49.3 ps | 49.3 ps |
+| Clock skew at the flops (own check) | at most 47 ps at SS and FF | 37.7 ps at SS, 34.1 ps at FF | 37.9 ps at SS, 34.2 ps at FF |
+| Clock insertion (own check) | at most 400 ps | 341.6 ps at SS | 341.7 ps at SS |
 | Static IR drop | at most 2% per rail | 1.14% on VDD, 1.15% on VSS | 1.14% on VDD, 1.15% on VSS |
 | Routing, DRC, LVS | clean | clean | clean |
 | Power on the workload | (figure) | 98.1 mW at TT | 98.0 mW at TT |
 | Die (outline goal) | at most 42,108 um2 | 42,107 um2 | 42,107 um2 |
-| Cells | at most 100,000; planned about 50,000 placed | 83,079 | 83,079 |
+| Cells | at most 100,000; planned about 50,000 placed | 83,072 | 83,072 |
 | Utilization over the L (own check) | band 48% to 62% | 57.2% routed | same cells |
-| SLVT share of cells (own check) | at most 32% | 12.2% | same cells |
+| SLVT share of cells (own check) | at most 32% | 12.3% | same cells |
 | Spare cells (own check) | at least 2.5% of cell area, a group within 20 um | 3.03%, 18.5 um | 8 of them used |
 | Spare gates per change (own check, B only) | at most 30 | | 1 for (a), 7 for (b) |
 | XOR below M1 against the A stepping (own check, B only) | no difference | | 18 layers equal |
 | Scan chains (own checks) | 24 chains of at most 700, shift through every chain | 24 chains of at most 491; shift passes on the final netlist | shift passes on the final netlist |
-| Four-state reset simulation (own check) | no control output unknown | pass | not run on the B RTL |
+| Four-state reset simulation (own check) | no control output unknown | pass | pass on the B RTL |
 | View read-back (own check) | port timing within 5 ps, early output within 30 ps | pass; early outputs within 29.1 ps at SS | pass; early outputs within 29.1 ps at SS |
 | Protocol and pipeline models | pass | pass | pass (`make model`, 6 runs of both steppings) |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
 ENTRIES is 16. At 32 the netlist has 84,367 cells, about 101,000 placed, above the ceiling of
-100,000 (run 01). At 16 the design places about 83,000 cells (83,079 routed in run 11) against the requirements'
+100,000 (run 01). At 16 the design places about 83,000 cells (83,072 routed in run 13) against the requirements'
 estimate of about 50,000, because the channel, the reorder buffer, the grouper, the crossbars
 and the ingress do not scale with ENTRIES (the specification, section Sizing status). The
 function is neither padded nor cut to reach a count.
@@ -78,7 +79,7 @@ Verilog, KLayout, GNU patch and, for `make model` only, Debian's `rumur`.
 | Command | What it does |
 |---|---|
 | `make ci` | The landing test: `signoff run signoff/gsu.toml --only lock,design,bench,mutants,coverage`, the patched B sources and `signoff run signoff/gsu_b.toml --only design`, synthesis, the own stages through timing-driven placement and scan stitching (which stop on an illegal or unplanned macro, an untapped row or an unconnected supply pin), `signoff run --early` on the placed database (which fails on an unconstrained endpoint or an SDC name that matches nothing), the floorplan and scan check, the four-state reset simulation and the scan shift simulation, each with its failing cases. `.ci/run` installs the packages and calls it; on 15 cores it took 23 minutes at commit ceb09b3, and 29 minutes at 023b236 with a sign-off run beside it. |
-| `make signoff` | Both steppings: every A stage to GDS and the hand-off views, the B synthesis, the B stepping's ECO on the final A database and its views, both whole sign-off runs (`gsu` with `--record`, report in `build/signoff/gsu/` and figures in `runs/signoff.csv`; `gsu_b` in `build/signoff/gsu_b/`), then the own checks of each. It fails while anything is open. In run 08 the A stages took about 2 h on 15 cores; the repair stage on the routed database adds about 30 min (run 10). In runs 11 and 12 the two sign-off runs, side by side, took 55 and 73 min, and the B stepping's ECO 24 min. |
+| `make signoff` | Both steppings: every A stage to GDS and the hand-off views, the B synthesis, the B stepping's ECO on the final A database and its views, the B stepping's `[frozen]` except list written from its respin into `signoff/gsu_b.toml`, both whole sign-off runs side by side (each with `--record`, figures in `runs/signoff.csv`; reports in `build/signoff/gsu/` and `build/signoff/gsu_b/`), then the own checks of each. It fails while anything is open. In run 13, in a fresh clone on 15 cores, synthesis and the A stages through detailed routing took about 88 min, the stages from the repair on the routed database to the views about 52 min, the A sign-off run 51 min; the B stepping's respin took 24 min with 3 check rounds and about 35 with 5 (run 13b). Commit the two files that the run writes with its record. |
 | `make bench`, `make mutants`, `make coverage` | Single sign-off checks on the RTL. |
 | `make synth` | ORFS synthesis to `build/gsu/1_synth.v`. |
 | `make floorplan`, `make place`, `make stitch`, `make cts`, `make route`, `make eco`, `make final`, `make gds` | The own Tcl stages in `flow/stages/`, each saving a database in `build/gsu/`; a stage reruns only when the content of its inputs changes. `make eco` first runs a repair stage on the extracted wires of the route, which splits wide nets near the slew limit and pads short hold paths with new buffers, then routes the design again. The ECO itself swaps thresholds without moving a wire, and the stage after it slows the scan enable tree's short branches in `shift`. Routing and the ECO run on 8 threads, the other stages on 4. |
@@ -116,23 +117,22 @@ views in each `views/` folder.
 
 ## Open items
 
-Every miss of the sign-off runs has a row in `signoff/pending` with its figure. From runs 11 and 12:
+`signoff/pending` is empty: runs 13 and 13b missed no target. What is left, or was not run:
 
-- Closing margin for hold: +4.7 ps at FF against the specification's 5 ps, on the path from
-  `scan_in[19]` through its port buffer to `u_drain.stage_cols[3][3]/SI`, whose cells are all RVT, so
-  the threshold ECO cannot slow it. Setup keeps +12.7 ps against 10 ps. A higher hold aim in the
-  repair stage on the routed database is the next step; it was not run.
+- One `make signoff` at one commit was not run: run 13's clone moved from 2098258 to 28a7005 after
+  its first stop, and its B stepping was respun and signed off again outside `make signoff` (above).
+- The B stepping's route check needed 5 rounds on run 13b (2 on run 12): each round reroutes the held
+  neighbours that a violation names, and those can meet new ones. Run 13b's changed nets include a
+  branch of the scan enable tree. The check's violations outside the touched nets, at the edges of its
+  boxes (66 on run 13b), are not acted on; sign-off's whole-design routing check judges them.
 - Hold buffers: 7,928 from repair after the tree, most of them at input ports whose minimum input delay is 0 after the
   mean clock arrival; a minimum budget agreed with the neighbours would remove most of them
   (run 08's record, section Clock tree).
 - The Liberty views carry one clock-to-output arc per output, from the late path, so their early
   figure lies up to 29.1 ps above the block's at SS. The integration notes give the margin the top must
   keep at the block's outputs.
-- The four-state reset simulation runs on the A RTL only; the B RTL changes no reset.
-- The frozen table of `gsu_b` holds V6 and M7 but not M1 to M6, because the respin's rerouted
-  nets reach them (run 09's record).
 - The hand-off views were read back by OpenROAD and OpenSTA through a top wrapper; no other tool
   read them.
-- Release 1.0 is not declared, since the closing hold margin is missed. `signoff run --release` on
-  run 11 gave SIGNOFF PASS for `gsu` (29 checks, the record within its bars), and on run 12
-  SIGNOFF PASS for `gsu_b` (31 checks).
+- Release 1.0 is not declared: `signoff run --release` of `gsu` on run 13 passed (29 checks), but that of
+  `gsu_b` on run 13b was stopped after 15 checks to give the `--record` run the cores, and was not run
+  again; it passed on run 12.
