@@ -97,12 +97,15 @@ signoff: gds views gsu_b_synth respin views-b
 	$(MAKE) own-checks-b || status=1; \
 	exit $$status
 
-# Write the run's figures to runs/signoff.csv, which the next run's record check compares against
+# Write the run's figures to runs/signoff.csv, which the next run's record check compares against, and apply
+# the release bars in the same run (nothing may be open), so that one run of each stepping is both its record
+# and its release run
+SIGNOFF_RUN_FLAGS ?= --record --release
 signoff-run:
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --record --out build/signoff/gsu
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RUN_FLAGS) --out build/signoff/gsu
 
 signoff-run-b:
-	signoff run $(CONFIG_B) -j $(SIGNOFF_CORES) --record --out build/signoff/gsu_b
+	signoff run $(CONFIG_B) -j $(SIGNOFF_CORES) $(SIGNOFF_RUN_FLAGS) --out build/signoff/gsu_b
 
 # Hand-off views of the B stepping, written as the A stepping's are
 VIEWS_B = $(RESPIN_RESULTS)/views
