@@ -8,7 +8,7 @@ SIGNOFF_CORES ?= 8
 # Threads of each of the two sign-off runs that make signoff runs side by side
 SIGNOFF_PAIR_CORES ?= 7
 
-.PHONY: all ci bench mutants coverage early model unit signoff signoff-run signoff-run-b views-b own-checks own-checks-b check-floorplan check-floorplan-bad \
+.PHONY: all ci bench mutants coverage early model unit signoff signoff-run signoff-run-b release release-run release-run-b views-b own-checks own-checks-b check-floorplan check-floorplan-bad \
   check-reset check-reset-bad check-reset-b check-reset-b-bad check-scan check-scan-bad picture clean
 
 all: ci
@@ -97,15 +97,24 @@ signoff: gds views gsu_b_synth respin views-b
 	$(MAKE) own-checks-b || status=1; \
 	exit $$status
 
-# Write the run's figures to runs/signoff.csv, which the next run's record check compares against, and apply
-# the release bars in the same run (nothing may be open), so that one run of each stepping is both its record
-# and its release run
-SIGNOFF_RUN_FLAGS ?= --record --release
+# Write the run's figures to runs/signoff.csv, which the next run's record check compares against
 signoff-run:
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RUN_FLAGS) --out build/signoff/gsu
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --record --out build/signoff/gsu
 
 signoff-run-b:
-	signoff run $(CONFIG_B) -j $(SIGNOFF_CORES) $(SIGNOFF_RUN_FLAGS) --out build/signoff/gsu_b
+	signoff run $(CONFIG_B) -j $(SIGNOFF_CORES) --record --out build/signoff/gsu_b
+
+# The release bars of both steppings (nothing may be open), side by side, on the databases of make signoff.
+# signoff refuses --release together with --record: a release compares its figures with the record, so it runs
+# after the record is written.
+release:
+	$(MAKE) -k -j 2 SIGNOFF_CORES=$(SIGNOFF_PAIR_CORES) release-run release-run-b
+
+release-run:
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --release --out build/signoff/release
+
+release-run-b:
+	signoff run $(CONFIG_B) -j $(SIGNOFF_CORES) --release --out build/signoff/release_b
 
 # Hand-off views of the B stepping, written as the A stepping's are
 VIEWS_B = $(RESPIN_RESULTS)/views

@@ -31,7 +31,9 @@ def read_touched(path):
             lines = [line.strip() for line in handle]
     except OSError as error:
         fail(f"cannot read {path}: {error}")
-    names = [line for line in lines if line]
+    # The database escapes brackets in a name that is not a bus bit (look_entry\[1\]); the list holds the name
+    # without the escapes, the spelling in which the tools' names agree and which sign-off matches
+    names = [line.replace("\\", "") for line in lines if line]
     if not names:
         fail(f"{path} names no net")
     for name in names:

@@ -79,7 +79,8 @@ Verilog, KLayout, GNU patch and, for `make model` only, Debian's `rumur`.
 | Command | What it does |
 |---|---|
 | `make ci` | The landing test: `signoff run signoff/gsu.toml --only lock,design,bench,mutants,coverage`, the patched B sources and `signoff run signoff/gsu_b.toml --only design`, synthesis, the own stages through timing-driven placement and scan stitching (which stop on an illegal or unplanned macro, an untapped row or an unconnected supply pin), `signoff run --early` on the placed database (which fails on an unconstrained endpoint or an SDC name that matches nothing), the floorplan and scan check, the four-state reset simulation and the scan shift simulation, each with its failing cases. `.ci/run` installs the packages and calls it; on 15 cores it took 23 minutes at commit ceb09b3, and 29 minutes at 023b236 with a sign-off run beside it. |
-| `make signoff` | Both steppings: every A stage to GDS and the hand-off views, the B synthesis, the B stepping's ECO on the final A database and its views, the B stepping's `[frozen]` except list written from its respin into `signoff/gsu_b.toml`, both whole sign-off runs side by side (each with `--record --release`: figures in `runs/signoff.csv`, and the release bars, under which nothing may be open; reports in `build/signoff/gsu/` and `build/signoff/gsu_b/`), then the own checks of each. It fails while anything is open. In run 13, in a fresh clone on 15 cores, synthesis and the A stages through detailed routing took about 88 min, the stages from the repair on the routed database to the views about 52 min, the A sign-off run 51 min; the B stepping's respin took 24 min with 3 check rounds and about 35 with 5 (run 13b). Commit the two files that the run writes with its record. |
+| `make signoff` | Both steppings: every A stage to GDS and the hand-off views, the B synthesis, the B stepping's ECO on the final A database and its views, the B stepping's `[frozen]` except list written from its respin into `signoff/gsu_b.toml`, both whole sign-off runs side by side (each with `--record`, figures in `runs/signoff.csv`; reports in `build/signoff/gsu/` and `build/signoff/gsu_b/`), then the own checks of each. It fails while anything is open. In run 13, in a fresh clone on 15 cores, synthesis and the A stages through detailed routing took about 88 min, the stages from the repair on the routed database to the views about 52 min, the A sign-off run 51 min; the B stepping's respin took 24 min with 3 check rounds and about 35 with 5 (run 13b). Commit the two files that the run writes with its record. |
+| `make release` | After `make signoff`: `signoff run --release` of both steppings side by side (the release bars, under which nothing may be open; reports in `build/signoff/release/` and `build/signoff/release_b/`). signoff does not take `--release` with `--record`, since a release compares its figures with the record. |
 | `make bench`, `make mutants`, `make coverage` | Single sign-off checks on the RTL. |
 | `make synth` | ORFS synthesis to `build/gsu/1_synth.v`. |
 | `make floorplan`, `make place`, `make stitch`, `make cts`, `make route`, `make eco`, `make final`, `make gds` | The own Tcl stages in `flow/stages/`, each saving a database in `build/gsu/`; a stage reruns only when the content of its inputs changes. `make eco` first runs a repair stage on the extracted wires of the route, which splits wide nets near the slew limit and pads short hold paths with new buffers, then routes the design again. The ECO itself swaps thresholds without moving a wire, and the stage after it slows the scan enable tree's short branches in `shift`. Routing and the ECO run on 8 threads, the other stages on 4. |
