@@ -831,8 +831,8 @@ routed block's own timing of the same ports under the same top constraints (sect
 
 Every port budget counts from the mean clock arrival at the block's registers, so the top must clock the
 tensor cores' and the channel controller's port registers at that arrival, or take the difference out of the
-budget. Sign-off measured the mean in run 13, from the clock pin behind the assumed BUFx4 driver: 321.9 ps at
-SS and 201.7 ps at FF on ``clk``, 72.3 ps and 43.4 ps on ``reg_clk``.
+budget. Sign-off measured the mean in run 14, from the clock pin behind the assumed BUFx4 driver: 318.2 ps at
+SS and 198.0 ps at FF on ``clk``, 72.5 ps and 43.6 ps on ``reg_clk``.
 
 .. list-table:: Port budgets outside the block, from the block's constraints
    :header-rows: 1
@@ -904,11 +904,11 @@ SS and 201.7 ps at FF on ``clk``, 72.3 ps and 43.4 ps on ``reg_clk``.
      - BUFx4 (LVT)
      -
 
-The clock insertion delay that run 13's views carry, read back from each Liberty, is given below. It equals
+The clock insertion delay that run 14's views carry, read back from each Liberty, is given below. It equals
 the routed block's own, measured over its register clock pins with an ideal clock edge at the pin, within
 0.1 ps. Both are rising edges, without derates.
 
-.. list-table:: Clock insertion delay, run 13
+.. list-table:: Clock insertion delay, run 14
    :header-rows: 1
    :widths: 16 12 36 36
 
@@ -918,31 +918,31 @@ the routed block's own, measured over its register clock pins with an ideal cloc
      - Routed block, min to max (ps)
    * - ``clk``
      - SS
-     - 281.6 to 330.7
-     - 281.6 to 330.7
+     - 283.7 to 326.5
+     - 283.7 to 326.5
    * - ``clk``
      - FF
-     - 175.9 to 218.1
-     - 175.9 to 218.1
+     - 173.8 to 208.5
+     - 173.8 to 208.5
    * - ``reg_clk``
      - SS
-     - 57.2 to 65.5
-     - 57.2 to 65.5
+     - 57.1 to 65.8
+     - 57.1 to 65.8
    * - ``reg_clk``
      - FF
-     - 34.8 to 41.4
-     - 34.8 to 41.4
+     - 34.8 to 41.9
+     - 34.8 to 41.9
 
 Timing views read back
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``make check-views`` passes on run 13's views at both corners. The inputs' setup and hold requirements, the
+``make check-views`` passes on run 14's views at both corners. The inputs' setup and hold requirements, the
 clock insertion and the late clock-to-output of every output agree with the block within 0.5 ps, since the
 views are written without the port drivers and loads, and each output's load tables are timed on the routed
 block at each load point. Their output transition tables therefore give the slew at the pin, wire included.
 
 ``write_timing_model`` writes one clock-to-output arc per output, from the late path, and the top reads it for
-hold as well. In run 13 the block's earliest clock-to-output is up to 29.1 ps (SS) and 15.9 ps (FF) below the views'
+hold as well. In run 14 the block's earliest clock-to-output is up to 28.9 ps (SS) and 15.6 ps (FF) below the views'
 figure, most on ``chn_cmd_tag[3]``. Check hold at the receivers of the block's outputs with that margin, or
 time flat with the netlist and SPEF.
 

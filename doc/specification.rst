@@ -839,7 +839,9 @@ where setup at that pin has at least 40 ps of room, and routes only the new buff
 wire held, as the B stepping's ECO does. Padding every endpoint to 12 ps in the repair stage instead asked for
 more than 884 buffers in a trial, since about a thousand endpoints lie between 7 and 12 ps at FF. Run 13, the
 first with the pad, padded one endpoint and keeps +13.3 ps of setup at SS and +7.0 ps of hold at FF at sign-off,
-in ``func`` and ``shift``; its B stepping (run 13b) keeps +12.9 ps and +7.0 ps.
+in ``func`` and ``shift``; its B stepping (run 13b) keeps +12.9 ps and +7.0 ps. Run 14, one ``make signoff`` in a
+clean clone, padded one endpoint (the same scan input, at 4.2 ps) and keeps +12.5 ps and +7.0 ps; its B stepping
+keeps +11.8 ps and +7.1 ps.
 
 Slew on the routed design
 -------------------------
@@ -973,7 +975,7 @@ corner square is the square from (2.16, 2.16) to (92.88, 92.88) where the arms m
 Sizing status
 -------------
 
-.. list-table:: Placed at 16 entries (run 08 to placement, run 13 routed)
+.. list-table:: Placed at 16 entries (run 08 to placement, run 14 routed)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -985,17 +987,17 @@ Sizing status
      - 71,473
    * - Cells, routed
      - about 50,000, at most 100,000
-     - 83,072
+     - 82,849
    * - Utilization over the L, routed
      - 48% to 62%
-     - 57.2%
+     - 57.1%
    * - SLVT share of cells, routed
      - at most 32%
-     - 12.3%
+     - 12.1%
 
 The requirements estimate about 50,000 placed cells. At ``ENTRIES`` = 16, its smallest value, the design
-places about 80,000: 71,473 after placement, and 83,072 routed in run 13 once the clock tree's delay buffers,
-the hold buffers of repair, the 108 buffers of the repair on the routed database and one hold pad are in. The first synthesis (the run record First synthesis and the choice of
+places about 80,000: 71,473 after placement, and 82,849 routed in run 14 (83,072 in run 13) once the clock tree's delay buffers,
+the hold buffers of repair, the 76 buffers of the repair on the routed database (108 in run 13) and one hold pad are in. The first synthesis (the run record First synthesis and the choice of
 ENTRIES) puts about 45,600 of the synthesized cells in the units that do not scale with ``ENTRIES``: the
 channel, the reorder buffer, the grouper, the crossbars and the ingress. Those units carry the interface's
 widths (256-bit data in both directions, 64 response slots, eight lanes), so the estimate of 50,000 does not
@@ -1350,10 +1352,10 @@ The ECO script reads the routed A database, rewires spare cells only, reroutes t
 layers frozen, and writes the B database and GDS. The touched nets are routed in a session of their own that
 holds every other net as special wiring. That session's router does not check corner spacing against the held
 wires, so the result is checked around each touched net with the router's own checker, and a held net named in
-a violation is routed again with the touched nets, for up to 6 rounds (run 13b needed 5). No instance is added,
+a violation is routed again with the touched nets, for up to 6 rounds (run 13b needed 5, run 14 all 6). No instance is added,
 removed, resized or moved, and nothing below M1 changes. ``gsu_b`` uses the same limits with a frozen table:
 placement, base layers, pins, outline, and every routing layer from M1 to M7 with its vias, except the touched
-nets whose wiring changed, which ``make frozen-except`` writes from the respin (33 nets in run 13b).
+nets whose shapes changed, which ``make frozen-except`` writes from the respin (33 nets in run 13b, 32 in run 14).
 Its RTL is the A RTL with the patch in ``eco/`` applied to a copy, and the respin must be equivalent to it.
 ``make gsu_b_sources`` writes the patched copies of the RTL and testbench to ``build/gsu_b``, and ``make
 gsu_b_synth`` synthesizes the B RTL with the settings of the A stepping.

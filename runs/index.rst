@@ -22,3 +22,5 @@ that gives the figure.
    12_b_stepping_respin, 14057ea, sign-off (B stepping), 13.2, 0, 4.7, 0, 0, 11318, 57.2%
    13_clean_signoff_run, 28a7005, sign-off (run 13), 13.3, 0, 7.0, 0, 0, 11318, 57.2%
    13_clean_signoff_run, 7cfa0b1, sign-off (B stepping, run 13b), 12.9, 0, 7.0, 0, 0, 11318, 57.2%
+   14_one_make_signoff, "8a23209 (stages), 7895f8b (sign-off)", sign-off (run 14), 12.5, 0, 7.0, 0, 0, 11300, 57.1%
+   14_one_make_signoff, "8a23209 (stages), 0884357 (sign-off)", sign-off (B stepping, run 14), 11.8, 0, 7.1, 0, 0, 11300, 57.1%

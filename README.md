@@ -9,24 +9,29 @@ metal only as the B stepping (level `gsu_b`).
 
 ![Floorplan](doc/floorplan.png)
 
-The floorplan (run 08's database, drawn by `make picture`; runs 11 and 13 keep it): the north-east notch is left to
+The floorplan (run 08's database, drawn by `make picture`; runs 11, 13 and 14 keep it): the north-east notch is left to
 the channel controller, the eight banks lie in face-to-face pairs along the south arm, the two
 index queue macros stand in the west arm and the four reorder macros at the west edge. Red
 edges are the macros' pin sides; orange marks are the ports, named by interface with their
-pin count. The routed picture is in the run record (runs/13_clean_signoff_run.rst).
+pin count. The routed picture is in the run record (runs/14_one_make_signoff.rst).
 
 ## Targets and results
 
-Both steppings are signed off at their targets. Run 13 is `make signoff` in a fresh clone of the
-repository with an empty `build/`: its whole `signoff run` of `gsu` ended in SIGNOFF PASS with `--record`
-(28 checks), with +13.3 ps of setup at SS and +7.0 ps of hold at FF against the closing margins of 10 and
-5 ps, and every own check passes on its final database. The clone started at commit 2098258, stopped in the
-repair stage on the routed database, and went on at 28a7005 from that stage, the earlier stages unchanged.
-Its B stepping's respin left 3 violations after its route check's 3 rounds, so the B stepping was respun
-again on run 13's final A database with up to 6 rounds (commit 6054c07, 0 violations after 5) and signed
-off with commit 7cfa0b1 (run 13b): its whole `signoff run` of `gsu_b` ended in SIGNOFF PASS with `--record` (30 checks), with +12.9 ps of setup and +7.0 ps of hold, and its own checks pass. `signoff run --release` of `gsu` on run 13 also ended in SIGNOFF PASS (29 checks). The A column is from run 13 and
-the B column from run 13b (record `runs/13_clean_signoff_run.rst`). So neither stepping comes from one
-`make signoff` at one commit; each step ran from committed files.
+Both steppings are signed off at their targets. Run 14 is `make signoff` in a fresh clone of the repository
+with an empty `build/`, started at commit 8a23209: synthesis, every A stage to GDS and views, the B synthesis,
+the B stepping's respin and its views ran at that commit in that one invocation. Its whole `signoff run` of `gsu`
+ended in SIGNOFF PASS with `--record` (28 checks), with +12.5 ps of setup at SS and +7.0 ps of hold at FF against
+the closing margins of 10 and 5 ps, and `gsu_b` ended in SIGNOFF PASS with `--record` (30 checks), with +11.8 ps of setup and +7.1 ps of hold. Every own check of both steppings passes on
+its final database. The run stopped twice after the databases were written, on the steps that follow them: the
+writer of the B stepping's frozen except list did not take an escaped net name and `--record` does not go with
+`--release` (fixed in 7895f8b), and the changed-net list named a net that the router had written back with the
+same shapes in another order (fixed in 0884357). Those steps ran again at those commits in the same clone; no
+stage input changed between the three commits, so make rebuilt no database (record
+`runs/14_one_make_signoff.rst`). So the databases come from one `make signoff` at one commit, and their sign-off
+from two later ones.
+
+The release bars (`signoff run --release`, nothing open) passed on run 13 for `gsu` (29 checks) and on run 13b for
+`gsu_b` (31 checks); they were not run on run 14 (`make release`).
 
 | Target | Limit | A stepping (`gsu`) | B stepping (`gsu_b`) |
 |---|---|---|---|
@@ -36,32 +41,32 @@ the B column from run 13b (record `runs/13_clean_signoff_run.rst`). So neither s
 | Gate simulation, synthesized and final netlist | pass | pass (24 items) | pass (24 items) |
 | Equivalence, final to synthesized netlist | pass | pass | pass |
 | Final netlist against the RTL | pass | pass, 11,425 registers | pass, against the B RTL |
-| Frozen layout (B only) | placement, base layers, pins, outline unchanged; M1 to M7 and their vias unchanged but for the respin's changed nets | | pass (21 items): 0 cells added, removed, resized or moved; 33 nets rerouted |
-| Setup at SS, `func`, extracted | at least 10 ps (closing margin) | +13.3 ps | +12.9 ps |
-| Setup at SS, `shift` | at least 10 ps | +1,599 ps | +1,598 ps |
-| Hold, every mode and corner | at least 5 ps (closing margin) | +7.0 ps at FF | +7.0 ps at FF |
-| Slew and capacitance | Liberty's 320 ps and limits | 0 pins over; worst 251 ps at SS | 0 pins over; worst 251 ps at SS |
-| Clock-pin slew at TT | at most 60 ps | 49.3 ps | 49.3 ps |
-| Clock skew at the flops (own check) | at most 47 ps at SS and FF | 37.7 ps at SS, 34.1 ps at FF | 37.9 ps at SS, 34.2 ps at FF |
-| Clock insertion (own check) | at most 400 ps | 341.6 ps at SS | 341.7 ps at SS |
+| Frozen layout (B only) | placement, base layers, pins, outline unchanged; M1 to M7 and their vias unchanged but for the respin's changed nets | | pass (21 items): 0 cells added, removed, resized or moved; 32 nets rerouted |
+| Setup at SS, `func`, extracted | at least 10 ps (closing margin) | +12.5 ps | +11.8 ps |
+| Setup at SS, `shift` | at least 10 ps | +1,590 ps | +1,588 ps |
+| Hold, every mode and corner | at least 5 ps (closing margin) | +7.0 ps at FF | +7.1 ps at FF |
+| Slew and capacitance | Liberty's 320 ps and limits | 0 pins over; worst 261 ps at SS | 0 pins over; worst 261 ps at SS |
+| Clock-pin slew at TT | at most 60 ps | 50.4 ps | 50.4 ps |
+| Clock skew at the flops (own check) | at most 47 ps at SS and FF | 31.2 ps at SS, 27.2 ps at FF | 30.9 ps at SS, 27.1 ps at FF |
+| Clock insertion (own check) | at most 400 ps | 337.4 ps at SS | 337.5 ps at SS |
 | Static IR drop | at most 2% per rail | 1.14% on VDD, 1.15% on VSS | 1.14% on VDD, 1.15% on VSS |
 | Routing, DRC, LVS | clean | clean | clean |
 | Power on the workload | (figure) | 98.1 mW at TT | 98.0 mW at TT |
 | Die (outline goal) | at most 42,108 um2 | 42,107 um2 | 42,107 um2 |
-| Cells | at most 100,000; planned about 50,000 placed | 83,072 | 83,072 |
-| Utilization over the L (own check) | band 48% to 62% | 57.2% routed | same cells |
-| SLVT share of cells (own check) | at most 32% | 12.3% | same cells |
-| Spare cells (own check) | at least 2.5% of cell area, a group within 20 um | 3.03%, 18.5 um | 8 of them used |
+| Cells | at most 100,000; planned about 50,000 placed | 82,849 | 82,849 |
+| Utilization over the L (own check) | band 48% to 62% | 57.1% routed | same cells |
+| SLVT share of cells (own check) | at most 32% | 12.1% | same cells |
+| Spare cells (own check) | at least 2.5% of cell area, a group within 20 um | 3.04%, 18.5 um | 8 of them used |
 | Spare gates per change (own check, B only) | at most 30 | | 1 for (a), 7 for (b) |
 | XOR below M1 against the A stepping (own check, B only) | no difference | | 18 layers equal |
 | Scan chains (own checks) | 24 chains of at most 700, shift through every chain | 24 chains of at most 491; shift passes on the final netlist | shift passes on the final netlist |
 | Four-state reset simulation (own check) | no control output unknown | pass | pass on the B RTL |
-| View read-back (own check) | port timing within 5 ps, early output within 30 ps | pass; early outputs within 29.1 ps at SS | pass; early outputs within 29.1 ps at SS |
+| View read-back (own check) | port timing within 5 ps, early output within 30 ps | pass; early outputs within 28.9 ps at SS | pass; early outputs within 28.9 ps at SS |
 | Protocol and pipeline models | pass | pass | pass (`make model`, 6 runs of both steppings) |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
 ENTRIES is 16. At 32 the netlist has 84,367 cells, about 101,000 placed, above the ceiling of
-100,000 (run 01). At 16 the design places about 83,000 cells (83,072 routed in run 13) against the requirements'
+100,000 (run 01). At 16 the design places about 83,000 cells (82,849 routed in run 14) against the requirements'
 estimate of about 50,000, because the channel, the reorder buffer, the grouper, the crossbars
 and the ingress do not scale with ENTRIES (the specification, section Sizing status). The
 function is neither padded nor cut to reach a count.
@@ -79,7 +84,7 @@ Verilog, KLayout, GNU patch and, for `make model` only, Debian's `rumur`.
 | Command | What it does |
 |---|---|
 | `make ci` | The landing test: `signoff run signoff/gsu.toml --only lock,design,bench,mutants,coverage`, the patched B sources and `signoff run signoff/gsu_b.toml --only design`, synthesis, the own stages through timing-driven placement and scan stitching (which stop on an illegal or unplanned macro, an untapped row or an unconnected supply pin), `signoff run --early` on the placed database (which fails on an unconstrained endpoint or an SDC name that matches nothing), the floorplan and scan check, the four-state reset simulation and the scan shift simulation, each with its failing cases. `.ci/run` installs the packages and calls it; on 15 cores it took 23 minutes at commit ceb09b3, and 29 minutes at 023b236 with a sign-off run beside it. |
-| `make signoff` | Both steppings: every A stage to GDS and the hand-off views, the B synthesis, the B stepping's ECO on the final A database and its views, the B stepping's `[frozen]` except list written from its respin into `signoff/gsu_b.toml`, both whole sign-off runs side by side (each with `--record`, figures in `runs/signoff.csv`; reports in `build/signoff/gsu/` and `build/signoff/gsu_b/`), then the own checks of each. It fails while anything is open. In run 13, in a fresh clone on 15 cores, synthesis and the A stages through detailed routing took about 88 min, the stages from the repair on the routed database to the views about 52 min, the A sign-off run 51 min; the B stepping's respin took 24 min with 3 check rounds and about 35 with 5 (run 13b). Commit the two files that the run writes with its record. |
+| `make signoff` | Both steppings: every A stage to GDS and the hand-off views, the B synthesis, the B stepping's ECO on the final A database and its views, the B stepping's `[frozen]` except list written from its respin into `signoff/gsu_b.toml`, both whole sign-off runs side by side (each with `--record`, figures in `runs/signoff.csv`; reports in `build/signoff/gsu/` and `build/signoff/gsu_b/`), then the own checks of each. It fails while anything is open. In run 14, in a fresh clone on 15 cores, synthesis and the A stages through detailed routing took 89 min, the stages from the repair on the routed database to the views 50 min, the B synthesis 3 min, the B stepping's respin 47 min with 6 check rounds, its views 9 min (3 h 20 min to the last view); the A sign-off run took 59 min beside the B one, the B sign-off run 92 min at 8 threads, and the own checks of both steppings 20 min. Commit the two files that the run writes with its record. |
 | `make release` | After `make signoff`: `signoff run --release` of both steppings side by side (the release bars, under which nothing may be open; reports in `build/signoff/release/` and `build/signoff/release_b/`). signoff does not take `--release` with `--record`, since a release compares its figures with the record. |
 | `make bench`, `make mutants`, `make coverage` | Single sign-off checks on the RTL. |
 | `make synth` | ORFS synthesis to `build/gsu/1_synth.v`. |
@@ -118,22 +123,26 @@ views in each `views/` folder.
 
 ## Open items
 
-`signoff/pending` is empty: runs 13 and 13b missed no target. What is left, or was not run:
+`signoff/pending` is empty: run 14 missed no target. What is left, or was not run:
 
-- One `make signoff` at one commit was not run: run 13's clone moved from 2098258 to 28a7005 after
-  its first stop, and its B stepping was respun and signed off again outside `make signoff` (above).
-- The B stepping's route check needed 5 rounds on run 13b (2 on run 12): each round reroutes the held
-  neighbours that a violation names, and those can meet new ones. Run 13b's changed nets include a
-  branch of the scan enable tree. The check's violations outside the touched nets, at the edges of its
-  boxes (66 on run 13b), are not acted on; sign-off's whole-design routing check judges them.
+- The sign-off of run 14 did not run at the commit that built its databases: `make signoff` stopped at
+  8a23209 after the databases and views were written, and the except list and the sign-off runs ran at
+  7895f8b and 0884357 in the same clone, which rebuilt no stage (above and the run record).
+- The release bars were not applied to run 14: `make release` takes about as long again as the two sign-off
+  runs. They passed on runs 13 (`gsu`) and 13b (`gsu_b`), whose stages ran with the stage scripts of run 14 (the A stages from
+  `5_2_rebuffer` on at 28a7005, the respin at 6054c07; earlier A stages at 2098258, which differs in `5_2_rebuffer` only).
+- The B stepping's route check needed all 6 of its rounds on run 14 (5, 25, 8, 4, 1 and 0 violations at
+  the touched nets; 5 rounds on run 13b, 2 on run 12): each round reroutes the held neighbours that a
+  violation names, and those can meet new ones, so the count does not fall steadily, and a layout that
+  needs a seventh would be left with violations for sign-off to find. The check's violations outside the
+  touched nets, at the edges of its boxes (159 on run 14), are not acted on; sign-off's whole-design
+  routing check judges them.
 - Hold buffers: 7,928 from repair after the tree, most of them at input ports whose minimum input delay is 0 after the
   mean clock arrival; a minimum budget agreed with the neighbours would remove most of them
   (run 08's record, section Clock tree).
 - The Liberty views carry one clock-to-output arc per output, from the late path, so their early
-  figure lies up to 29.1 ps above the block's at SS. The integration notes give the margin the top must
+  figure lies up to 28.9 ps above the block's at SS (run 14). The integration notes give the margin the top must
   keep at the block's outputs.
 - The hand-off views were read back by OpenROAD and OpenSTA through a top wrapper; no other tool
   read them.
-- Release 1.0 is not declared: `signoff run --release` of `gsu` on run 13 passed (29 checks), but that of
-  `gsu_b` on run 13b was stopped after 15 checks to give the `--record` run the cores, and was not run
-  again; it passed on run 12.
+- Release 1.0 is not declared on run 14, whose release bars were not run (above).
