@@ -6,7 +6,9 @@ started at commit 8a23209. Every stage, from synthesis through the A stepping's 
 synthesis, the B stepping's respin and its views, ran at that commit in that one invocation (02:59 to 06:19
 by the clone's log). The run then stopped at its end, twice, on the steps that follow the databases (below),
 and those steps ran again at 7895f8b and 0884357. Between the three commits no input of any stage changed,
-so make rebuilt none: the databases that were signed off are the ones the first invocation wrote.
+so make rebuilt none: the databases that were signed off are the ones the first invocation wrote. The release
+bars (``make release``) then passed on both steppings of these databases at 5957466 (section Release
+bars), and the commit that records them is release 1.0.
 
 .. image:: 14_one_make_signoff.png
    :width: 320
@@ -170,18 +172,28 @@ commits differ only in ``scripts/changed_nets.tcl`` here), and the frozen except
 Release bars
 ------------
 
-``make release`` (``signoff run --release`` of both steppings) was not run on run 14: it takes about as long
-again as the two sign-off runs, and the session's time was spent on the two stops above. While run 14's
-stages ran, ``signoff run --release`` of ``gsu_b`` ran on run 13b (6 threads, 03:25 to 05:14), at commit 7cfa0b1
-with the emptied pending list, and ended in SIGNOFF PASS::
+``make release`` ran in the same clone at commit 5957466 (the record of run 14, whose stage inputs equal
+8a23209's: it differs from 0884357 only in documents, ``runs/`` and the figures that run 14's sign-off wrote),
+on run 14's databases, both steppings side by side at 7 threads each, from 09:24. Nothing was open; both
+ended in SIGNOFF PASS, and each ``record`` check (21 items) passed against run 14's figures. ``gsu``, 52 minutes::
 
-    PASS  frozen       21 of 21 items passed, 203 s
-    PASS  faults       2 of 2 items passed, 95 s
+    PASS  slack        36 of 36 items passed, 563 s
+    PASS  mutants      2 of 2 items passed, 1839 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS gsu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``gsu_b``, 96 minutes::
+
+    PASS  frozen       21 of 21 items passed, 237 s
+    PASS  slack        36 of 36 items passed, 2699 s
+    PASS  faults       2 of 2 items passed, 88 s
     PASS  record       21 of 21 items passed, 0 s
     SIGNOFF PASS gsu_b: 31 passed; not applicable: antenna, rebuilt, levels
 
-With the release run of ``gsu`` on run 13 (SIGNOFF PASS, 29 checks, run 13's record), both steppings of runs
-13 and 13b have passed the release bars; run 14's have not been put to them.
+Their reports give the same slacks as the ``--record`` runs: setup +12.5 ps and +11.8 ps at SS in ``func``,
+hold +7.0 ps and +7.1 ps at FF. Before run 14, ``signoff run --release`` of ``gsu_b`` had passed on run 13b
+(6 threads, 03:25 to 05:14, commit 7cfa0b1, 31 checks) and that of ``gsu`` on run 13 (29 checks, run 13's
+record).
 
 Not checked or not met
 ----------------------
@@ -191,7 +203,8 @@ Not checked or not met
   B sign-off ran again at 0884357 through ``make frozen-except`` and ``make signoff-run-b``, not through
   ``make signoff``. The first B sign-off run at 7895f8b was stopped by hand after its ``frozen`` check had
   failed; it is recorded here, not counted.
-- The release bars were not applied to run 14 (section Release bars).
+- The release bars ran at 5957466, a later commit than the sign-off runs; no stage input differs (section
+  Release bars).
 - The B stepping's route check needed all 6 rounds that the respin allows, and the violations at the
   touched nets did not fall steadily (5, 25, 8, 4, 1, 0): a layout that needs a seventh round would be left
   with violations for sign-off to find. The check's violations outside the touched nets, at the edges of its

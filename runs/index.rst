@@ -24,3 +24,5 @@ that gives the figure.
    13_clean_signoff_run, 7cfa0b1, sign-off (B stepping, run 13b), 12.9, 0, 7.0, 0, 0, 11318, 57.2%
    14_one_make_signoff, "8a23209 (stages), 7895f8b (sign-off)", sign-off (run 14), 12.5, 0, 7.0, 0, 0, 11300, 57.1%
    14_one_make_signoff, "8a23209 (stages), 0884357 (sign-off)", sign-off (B stepping, run 14), 11.8, 0, 7.1, 0, 0, 11300, 57.1%
+   14_one_make_signoff, "8a23209 (stages), 5957466 (release)", release bars (run 14), 12.5, 0, 7.0, 0, 0, 11300, 57.1%
+   14_one_make_signoff, "8a23209 (stages), 5957466 (release)", release bars (B stepping, run 14), 11.8, 0, 7.1, 0, 0, 11300, 57.1%

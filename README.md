@@ -7,13 +7,18 @@ returned to their lanes in request order. It is a hard macro in ASAP7 at 1.06 GH
 14 SRAM macros, closed with spare cells as the A stepping (level `gsu`) and respun in
 metal only as the B stepping (level `gsu_b`).
 
-![Floorplan](doc/floorplan.png)
+This commit is **release 1.0**. Both steppings are signed off at their targets: run 14's databases, built by
+one `make signoff` in a fresh clone, ended in SIGNOFF PASS at `gsu` and `gsu_b`, every own check passes on
+them, and `signoff run --release` (`make release`, nothing open) passed on both at 5957466, the commit before
+this one, which has the same stage inputs (record `runs/14_one_make_signoff.rst`).
 
-The floorplan (run 08's database, drawn by `make picture`; runs 11, 13 and 14 keep it): the north-east notch is left to
-the channel controller, the eight banks lie in face-to-face pairs along the south arm, the two
-index queue macros stand in the west arm and the four reorder macros at the west edge. Red
-edges are the macros' pin sides; orange marks are the ports, named by interface with their
-pin count. The routed picture is in the run record (runs/14_one_make_signoff.rst).
+<img src="runs/14_one_make_signoff.png" width="360" alt="Routed layout of run 14, A stepping">
+
+Run 14's routed A stepping (the B stepping differs in 32 nets). The north-east notch is left to the channel
+controller, the eight banks lie in face-to-face pairs along the south arm, the two index queue macros stand in
+the west arm and the four reorder macros at the west edge. The floorplan with the macros' pin sides and the
+ports by interface is `doc/floorplan.png` (run 08's database, drawn by `make picture`; runs 11, 13 and 14 keep
+it).
 
 ## Targets and results
 
@@ -30,8 +35,9 @@ stage input changed between the three commits, so make rebuilt no database (reco
 `runs/14_one_make_signoff.rst`). So the databases come from one `make signoff` at one commit, and their sign-off
 from two later ones.
 
-The release bars (`signoff run --release`, nothing open) passed on run 13 for `gsu` (29 checks) and on run 13b for
-`gsu_b` (31 checks); they were not run on run 14 (`make release`).
+The release bars (`make release`: `signoff run --release` of both steppings, nothing open) passed on run 14's
+databases at 5957466: SIGNOFF PASS at `gsu` (29 checks, 52 min) and at `gsu_b` (31 checks, 96 min), side by
+side at 7 threads each, with every figure equal to run 14's record. They had passed on runs 13 and 13b before.
 
 | Target | Limit | A stepping (`gsu`) | B stepping (`gsu_b`) |
 |---|---|---|---|
@@ -85,7 +91,7 @@ Verilog, KLayout, GNU patch and, for `make model` only, Debian's `rumur`.
 |---|---|
 | `make ci` | The landing test: `signoff run signoff/gsu.toml --only lock,design,bench,mutants,coverage`, the patched B sources and `signoff run signoff/gsu_b.toml --only design`, synthesis, the own stages through timing-driven placement and scan stitching (which stop on an illegal or unplanned macro, an untapped row or an unconnected supply pin), `signoff run --early` on the placed database (which fails on an unconstrained endpoint or an SDC name that matches nothing), the floorplan and scan check, the four-state reset simulation and the scan shift simulation, each with its failing cases. `.ci/run` installs the packages and calls it; on 15 cores it took 23 minutes at commit ceb09b3, and 29 minutes at 023b236 with a sign-off run beside it. |
 | `make signoff` | Both steppings: every A stage to GDS and the hand-off views, the B synthesis, the B stepping's ECO on the final A database and its views, the B stepping's `[frozen]` except list written from its respin into `signoff/gsu_b.toml`, both whole sign-off runs side by side (each with `--record`, figures in `runs/signoff.csv`; reports in `build/signoff/gsu/` and `build/signoff/gsu_b/`), then the own checks of each. It fails while anything is open. In run 14, in a fresh clone on 15 cores, synthesis and the A stages through detailed routing took 89 min, the stages from the repair on the routed database to the views 50 min, the B synthesis 3 min, the B stepping's respin 47 min with 6 check rounds, its views 9 min (3 h 20 min to the last view); the A sign-off run took 59 min beside the B one, the B sign-off run 92 min at 8 threads, and the own checks of both steppings 20 min. Commit the two files that the run writes with its record. |
-| `make release` | After `make signoff`: `signoff run --release` of both steppings side by side (the release bars, under which nothing may be open; reports in `build/signoff/release/` and `build/signoff/release_b/`). signoff does not take `--release` with `--record`, since a release compares its figures with the record. |
+| `make release` | After `make signoff`: `signoff run --release` of both steppings side by side (the release bars, under which nothing may be open; reports in `build/signoff/release/` and `build/signoff/release_b/`). signoff does not take `--release` with `--record`, since a release compares its figures with the record. On run 14 it took 96 minutes (52 for `gsu`). |
 | `make bench`, `make mutants`, `make coverage` | Single sign-off checks on the RTL. |
 | `make synth` | ORFS synthesis to `build/gsu/1_synth.v`. |
 | `make floorplan`, `make place`, `make stitch`, `make cts`, `make route`, `make eco`, `make final`, `make gds` | The own Tcl stages in `flow/stages/`, each saving a database in `build/gsu/`; a stage reruns only when the content of its inputs changes. `make eco` first runs a repair stage on the extracted wires of the route, which splits wide nets near the slew limit and pads short hold paths with new buffers, then routes the design again. The ECO itself swaps thresholds without moving a wire, and the stage after it slows the scan enable tree's short branches in `shift`. Routing and the ECO run on 8 threads, the other stages on 4. |
@@ -123,14 +129,13 @@ views in each `views/` folder.
 
 ## Open items
 
-`signoff/pending` is empty: run 14 missed no target. What is left, or was not run:
+`signoff/pending` is empty: run 14 missed no target, and release 1.0 is declared on it. What is left, or was not run:
 
 - The sign-off of run 14 did not run at the commit that built its databases: `make signoff` stopped at
   8a23209 after the databases and views were written, and the except list and the sign-off runs ran at
   7895f8b and 0884357 in the same clone, which rebuilt no stage (above and the run record).
-- The release bars were not applied to run 14: `make release` takes about as long again as the two sign-off
-  runs. They passed on runs 13 (`gsu`) and 13b (`gsu_b`), whose stages ran with the stage scripts of run 14 (the A stages from
-  `5_2_rebuffer` on at 28a7005, the respin at 6054c07; earlier A stages at 2098258, which differs in `5_2_rebuffer` only).
+- The release bars ran at 5957466, after the sign-off runs, on the same databases; no stage input differs
+  between 8a23209 and this commit.
 - The B stepping's route check needed all 6 of its rounds on run 14 (5, 25, 8, 4, 1 and 0 violations at
   the touched nets; 5 rounds on run 13b, 2 on run 12): each round reroutes the held neighbours that a
   violation names, and those can meet new ones, so the count does not fall steadily, and a layout that
@@ -145,4 +150,3 @@ views in each `views/` folder.
   keep at the block's outputs.
 - The hand-off views were read back by OpenROAD and OpenSTA through a top wrapper; no other tool
   read them.
-- Release 1.0 is not declared on run 14, whose release bars were not run (above).
