@@ -5,10 +5,12 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 CONFIG := signoff/gsu.toml
 SIGNOFF_CORES ?= 8
-# Threads of each of the two sign-off runs that make signoff runs side by side
+# Threads of each of the two sign-off runs that make signoff and make release run side by side; the B
+# stepping's run in make signoff starts after its ECO, once the A stepping's is mostly done
 SIGNOFF_PAIR_CORES ?= 7
+SIGNOFF_B_CORES ?= 8
 
-.PHONY: all ci bench mutants coverage early model unit signoff signoff-run signoff-run-b release release-run release-run-b views-b own-checks own-checks-b check-floorplan check-floorplan-bad \
+.PHONY: all ci bench mutants coverage early model unit signoff signoff-a signoff-b signoff-run signoff-run-b release release-run release-run-b views-b own-checks own-checks-b check-floorplan check-floorplan-bad \
   check-reset check-reset-bad check-reset-b check-reset-b-bad check-scan check-scan-bad picture clean
 
 all: ci
@@ -85,15 +87,24 @@ ci:
 
 # Whole sign-off of both steppings: every stage to GDS, the B stepping's ECO, the views, both sign-off runs,
 # then the project's own checks
-# The except list of the B stepping's [frozen] table is written from its respin's touched nets first, like
-# runs/signoff.csv a file that the run writes into the checkout, to be committed with the run's record.
-# The two sign-off runs go side by side. The own checks run even when a sign-off run fails, so that every
-# figure is there; make still fails.
-signoff: gds views gsu_b_synth respin views-b
+# The A stepping's sign-off run and own checks start once its views are written, beside the B stepping's ECO;
+# the B stepping's sign-off run follows its ECO and views. The except list of the B stepping's [frozen] table is
+# written from its respin's touched nets first, like runs/signoff.csv a file that the run writes into the
+# checkout, to be committed with the run's record. The own checks run even when a sign-off run fails, so that
+# every figure is there; make still fails.
+signoff:
+	$(MAKE) -k -j 2 signoff-a signoff-b
+
+signoff-a: gds views
+	@status=0; \
+	$(MAKE) signoff-run SIGNOFF_CORES=$(SIGNOFF_PAIR_CORES) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+signoff-b: gsu_b_synth respin views-b
 	@status=0; \
 	$(MAKE) frozen-except || status=1; \
-	$(MAKE) -k -j 2 SIGNOFF_CORES=$(SIGNOFF_PAIR_CORES) signoff-run signoff-run-b || status=1; \
-	$(MAKE) own-checks || status=1; \
+	$(MAKE) signoff-run-b SIGNOFF_CORES=$(SIGNOFF_B_CORES) || status=1; \
 	$(MAKE) own-checks-b || status=1; \
 	exit $$status
 

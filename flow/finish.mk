@@ -3,7 +3,7 @@
 SHIFT_SDC ?= constraints/gsu_shift.sdc
 FINISH_COMMON = $(PLACE_STAGE_DIR)/finish.tcl
 REPAIR_COMMON = $(FINISH_COMMON) $(PLACE_STAGE_DIR)/repair.tcl
-ROUTE_CORES := 8
+ROUTE_CORES := 12
 KLAYOUT ?= klayout
 PYTHON_EXE ?= python3
 

@@ -6,7 +6,7 @@ RESPIN_MK := 1
 RESPIN_BASE ?= $(PLACE_RESULTS)
 RESPIN_RESULTS ?= build/gsu_b
 RESPIN_LOGS = $(RESPIN_RESULTS)/logs
-RESPIN_CORES ?= 4
+RESPIN_CORES ?= 8
 RESPIN_INPUTS = $(PLACE_STAGE_DIR)/7_eco_b.tcl $(PLACE_STAGE_DIR)/eco_route.tcl $(PLACE_STAGE_DIR)/eco_route_held.tcl $(PLACE_STAGE_DIR)/eco_check.tcl $(PLACE_COMMON) $(FINISH_COMMON) $(PLACE_STAGE_DIR)/extract.tcl \
   $(RESPIN_BASE)/6_final.odb $(RESPIN_BASE)/6_final.spef
 
@@ -90,7 +90,25 @@ check-xor-bad:
 	rm -f $(RESPIN_RESULTS)/xor_cell_moved.gds; \
 	echo "check-xor-bad: failed as expected"
 
-.PHONY: check-eco-gates check-eco-gates-bad check-xor check-xor-bad
+# Show that the respin fails when a violation at a touched net outlives the route check's rounds: a test case
+# lays a stray wire of a touched net over a clock wire after each of two rounds, so the first round must answer
+# with a keep-out and the stage must stop after the second. Writes only to its own results folder (about half
+# an hour: the patch, two routing rounds and their checks).
+ROUTE_BAD_RESULTS ?= build/gsu_b_route_bad
+respin-route-bad: $(RESPIN_BASE)/6_final.odb $(RESPIN_BASE)/6_final.spef
+	@rm -rf $(ROUTE_BAD_RESULTS); mkdir -p $(ROUTE_BAD_RESULTS)/logs
+	@PLACE_RESULTS=$(ROUTE_BAD_RESULTS) RESPIN_BASE=$(RESPIN_BASE) NUM_CORES=$(RESPIN_CORES) ECO_ROUTE_ROUNDS=2 \
+	  ECO_ROUTE_CASE=tests/cases/eco_route_clock_short.tcl \
+	  $(OPENROAD) -no_init -exit $(PLACE_STAGE_DIR)/7_eco_b.tcl > $(ROUTE_BAD_RESULTS)/logs/7_eco_b.log 2>&1; \
+	status=$$?; grep "ECO route\|test case" $(ROUTE_BAD_RESULTS)/logs/7_eco_b.log; \
+	if [ $$status -eq 0 ]; then echo "respin-route-bad: the respin passed with a short at a touched net"; exit 1; fi; \
+	grep -q "ECO route round 1: .*new keep-outs: [1-9]" $(ROUTE_BAD_RESULTS)/logs/7_eco_b.log || \
+	  { echo "respin-route-bad: the first round laid no keep-out"; exit 1; }; \
+	grep -q "ECO route: violations at touched nets remain after 2 rounds" $(ROUTE_BAD_RESULTS)/logs/7_eco_b.log || \
+	  { echo "respin-route-bad: the respin failed for another reason"; tail -n 20 $(ROUTE_BAD_RESULTS)/logs/7_eco_b.log; exit 1; }; \
+	echo "respin-route-bad: failed as expected"
+
+.PHONY: check-eco-gates check-eco-gates-bad check-xor check-xor-bad respin-route-bad
 
 # The [frozen] except list of signoff/gsu_b.toml: the respin's touched nets whose wiring changed, written and
 # compared. The route check can name a held net that the router puts back where it was, and sign-off fails an

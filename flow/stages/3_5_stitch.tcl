@@ -106,13 +106,20 @@ proc output_net {inst} {
   return [$term getNet]
 }
 
-# Remove buffers and ties left driving nothing
-proc sweep_dangling {nets} {
+# Remove buffers and ties left driving nothing, visiting the nets by name
+# Tcl names a database object by its address, so sorting the handles themselves gives an order that follows
+# the address space of the run. The cells destroyed here free database ids that later cells take, in the order
+# of destruction, and the clock tree, legalization and repair visit cells by id: an order by address gave two
+# runs from the same placed database different layouts from the clock tree on. A net already removed in a pass
+# is skipped by name in the next.
+proc sweep_dangling {names} {
   set removed 0
-  while {[llength $nets] > 0} {
+  set names [lsort -unique $names]
+  while {[llength $names] > 0} {
     set next {}
-    foreach net $nets {
-      if {[llength [$net getBTerms]] > 0} {
+    foreach name $names {
+      set net [$::block findNet $name]
+      if {$net == "NULL" || [llength [$net getBTerms]] > 0} {
         continue
       }
       set loads 0
@@ -133,7 +140,7 @@ proc sweep_dangling {nets} {
         }
         foreach term [$driver getITerms] {
           if {[$term isInputSignal] && [$term getNet] != "NULL"} {
-            lappend next [$term getNet]
+            lappend next [[$term getNet] getName]
           }
         }
         odb::dbInst_destroy $driver
@@ -141,7 +148,7 @@ proc sweep_dangling {nets} {
       }
       odb::dbNet_destroy $net
     }
-    set nets [lsort -unique $next]
+    set names [lsort -unique $next]
   }
   return $removed
 }
@@ -203,7 +210,7 @@ foreach entry $chains {
 close $report
 
 # Remove the temporary scan input ties and the constant drivers of the scan outputs
-set removed [sweep_dangling [lsort -unique $old_nets]]
+set removed [sweep_dangling [lmap net $old_nets {$net getName}]]
 puts "dangling ties and buffers removed: $removed"
 set left 0
 foreach inst [$block getInsts] {

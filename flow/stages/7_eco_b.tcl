@@ -262,9 +262,10 @@ rewire $rdata_flop D $rdata_new
 puts "spares used: [llength $used_spares] ([join $used_spares {, }])"
 
 # Reroute the touched nets with every other net's wiring held, and check the rules around them
-# Up to 6 check rounds: run 13's respin left 3 violations at touched nets after the default 3 (16, 54, then 3, as
-# held neighbours joined)
-set touched_nets [eco_route $touched_nets [stage_path eco_b_route] [stage_path reports/route_drc_eco_b.rpt] 6]
+# Up to 8 check rounds: run 13's respin left 3 violations at touched nets after the default 3 (16, 54, then 3, as
+# held neighbours joined), run 14's needed all of 6 (5, 25, 8, 4, 1, 0), and a clean rebuild of release 1.0
+# stopped after 2 on a violation with a clock wire, which keep-outs now handle. The stage fails if any remain.
+set touched_nets [eco_route $touched_nets [stage_path eco_b_route] [stage_path reports/route_drc_eco_b.rpt] 8]
 puts "touched nets: [llength $touched_nets]"
 
 # Fill any gap, which should find none, and connect the supplies

@@ -5,8 +5,12 @@
 # touched nets are routed in a session of their own (eco_route_held.tcl) that holds every other net's wiring as
 # special wiring, and their wires are copied back step by step. That session's router does not check some rules
 # (corner spacing among them) between its new wires and the held ones, so the copied result is checked by the
-# router's own checker in a further session on the written database, and a held net named in a remaining
-# violation joins the touched nets for the next round.
+# router's own checker in a further session on the written database. A held signal net named in a remaining
+# violation joins the touched nets for the next round. A violation that brings no such net (one with a clock
+# or supply wire, which the ECO must not move, or one of a touched net alone) becomes a keep-out: the next
+# round routes with a routing obstruction over the violation's box, grown by a pitch of its layer, so that the
+# touched nets take another way there. The obstructions live only in the routing session and are not written.
+# The stage fails when a violation at a touched net is left after the last round.
 
 set eco_route_dir [file dirname [info script]]
 
@@ -114,14 +118,82 @@ proc eco_net_box {net margin} {
     [expr {[lindex $xs end] + $margin}] [expr {[lindex $ys end] + $margin}]]
 }
 
+# A violation's box in database units, grown by one pitch of its layer, as a keep-out line: layer x1 y1 x2 y2
+proc eco_keepout {violation} {
+  if {![regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)} \
+      $violation match x1 y1 x2 y2 name]} {
+    error "route check: no box in violation '$violation'"
+  }
+  set block [ord::get_db_block]
+  set layer [[[ord::get_db] getTech] findLayer $name]
+  if {$layer eq "NULL"} {
+    error "route check: unknown layer $name in violation '$violation'"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set grow [$layer getPitch]
+  if {$grow <= 0} {
+    set grow [expr {[$layer getSpacing] + [$layer getWidth]}]
+  }
+  return [list $name [expr {round($x1 * $dbu) - $grow}] [expr {round($y1 * $dbu) - $grow}] \
+    [expr {round($x2 * $dbu) + $grow}] [expr {round($y2 * $dbu) + $grow}]]
+}
+
+# Read a route check report: violations at touched nets, violations elsewhere, the held signal nets named with a
+# touched net, and a keep-out for each violation at a touched net that names no such net (not in known already)
+proc eco_read_check {report touched_nets known path} {
+  set block [ord::get_db_block]
+  set joined {}
+  set own 0
+  set other 0
+  set new_keepouts {}
+  set violations [regexp -all -inline {violation type:[^\n]*\n[^\n]*srcs:[^\n]*\n[^\n]*bbox[^\n]*} $report]
+  if {[regexp -all {violation type:} $report] != [llength $violations]} {
+    error "route check: [regexp -all {violation type:} $report] violations in $path, [llength $violations] read"
+  }
+  foreach violation $violations {
+    set names [lmap {match name} [regexp -all -inline {net:(\S+)} $violation] {set name}]
+    set mine [lmap name $names {expr {[lsearch -exact -sorted $touched_nets $name] >= 0 ? $name : [continue]}}]
+    if {[llength $mine] == 0} {
+      incr other
+      continue
+    }
+    incr own
+    set partners 0
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL" && \
+          [lsearch -exact -sorted $touched_nets $name] < 0} {
+        incr partners
+        if {$name ni $joined} {
+          lappend joined $name
+        }
+      }
+    }
+    if {$partners == 0} {
+      set keepout [eco_keepout $violation]
+      if {$keepout ni $known && $keepout ni $new_keepouts} {
+        lappend new_keepouts $keepout
+      }
+    }
+  }
+  return [list $own $other $joined $new_keepouts]
+}
+
 # Route the touched nets with every other wire held, copy them back and check them
 # Returns the touched nets of the last round, which grow by the held nets that the router or the checker named.
+# Stops with an error when a violation at a touched net remains after the last round.
 proc eco_route {touched_nets route_dir drc_report {rounds 3}} {
   global eco_route_dir
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  if {[info exists ::env(ECO_ROUTE_ROUNDS)]} {
+    set rounds $::env(ECO_ROUTE_ROUNDS)
+    puts "ECO route: rounds limited to $rounds by ECO_ROUTE_ROUNDS"
+  }
   file mkdir $route_dir
   set touched_nets [lsort -unique $touched_nets]
+  set keepouts {}
+  file delete -force $route_dir/keepouts.txt
   for {set round 1} {$round <= $rounds} {incr round} {
     foreach name $touched_nets {
       set net [$block findNet $name]
@@ -136,8 +208,11 @@ proc eco_route {touched_nets route_dir drc_report {rounds 3}} {
       set file [open $route_dir/touched_nets.txt w]
       puts $file [join $touched_nets "\n"]
       close $file
+      set file [open $route_dir/keepouts.txt w]
+      puts -nonewline $file [join $keepouts "\n"]
+      close $file
       exec env ECO_DEF=$route_dir/unrouted.def ECO_NETS=$route_dir/touched_nets.txt ECO_ITERATIONS=$iterations \
-        ECO_WIRES=$route_dir/wires.txt ECO_BLOCKING=$route_dir/blocking_nets.txt ECO_DRC=$drc_report \
+        ECO_KEEPOUTS=$route_dir/keepouts.txt ECO_WIRES=$route_dir/wires.txt ECO_BLOCKING=$route_dir/blocking_nets.txt ECO_DRC=$drc_report \
         openroad -no_init -exit [file join $eco_route_dir eco_route_held.tcl] >@ stdout 2>@ stderr
       set file [open $route_dir/blocking_nets.txt]
       set blocking [split [string trim [read $file]] "\n"]
@@ -151,6 +226,11 @@ proc eco_route {touched_nets route_dir drc_report {rounds 3}} {
       }
       set touched_nets [lsort -unique $touched_nets]
       puts "ECO route round $round: held nets routed again: $blocking"
+    }
+    # A test case may edit the routed wiring before it is copied back (make respin-route-bad)
+    if {[info exists ::env(ECO_ROUTE_CASE)]} {
+      puts "ECO route round $round: test case $::env(ECO_ROUTE_CASE) applied"
+      source $::env(ECO_ROUTE_CASE)
     }
     puts "ECO route round $round: routed nets copied back: [eco_copy_wires $route_dir/wires.txt]"
     if {![design_is_routed]} {
@@ -176,38 +256,26 @@ proc eco_route {touched_nets route_dir drc_report {rounds 3}} {
     close $file
     file copy -force $route_dir/check.rpt $route_dir/check_round$round.rpt
 
-    # Each violation names its nets; one that touches a touched net brings its held partners in
-    set joined {}
-    set own 0
-    set other 0
-    foreach violation [regexp -all -inline {violation type:[^\n]*\n[^\n]*srcs:[^\n]*} $report] {
-      set names [lmap {match name} [regexp -all -inline {net:(\S+)} $violation] {set name}]
-      set mine [lmap name $names {expr {[lsearch -exact -sorted $touched_nets $name] >= 0 ? $name : [continue]}}]
-      if {[llength $mine] == 0} {
-        incr other
-        continue
-      }
-      incr own
-      foreach name $names {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL" && \
-            [lsearch -exact -sorted $touched_nets $name] < 0 && $name ni $joined} {
-          lappend joined $name
-        }
-      }
-    }
+    # Each violation names its nets; one that touches a touched net brings its held signal partners in, and one
+    # that brings none becomes a keep-out for the next round
+    lassign [eco_read_check $report $touched_nets $keepouts $route_dir/check.rpt] own other joined new_keepouts
     puts "ECO route round $round: $own violations at touched nets, $other elsewhere in the checked boxes,\
-      held nets joining: [llength $joined] $joined"
+      held nets joining: [llength $joined] $joined, new keep-outs: [llength $new_keepouts] $new_keepouts"
     if {$own == 0} {
       file delete -force $route_dir/check.odb
       return $touched_nets
     }
-    if {[llength $joined] == 0} {
+    if {$round == $rounds} {
       break
     }
+    if {[llength $joined] == 0 && [llength $new_keepouts] == 0} {
+      file delete -force $route_dir/check.odb
+      error "ECO route round $round: $own violations at touched nets, and no held net or keep-out to change the\
+        next round; see $route_dir/check_round$round.rpt"
+    }
     set touched_nets [lsort -unique [concat $touched_nets $joined]]
+    lappend keepouts {*}$new_keepouts
   }
   file delete -force $route_dir/check.odb
-  puts "ECO route: WARNING violations at touched nets remain after $round rounds, see $route_dir/check_round$round.rpt"
-  return $touched_nets
+  error "ECO route: violations at touched nets remain after $rounds rounds, see $route_dir/check_round$rounds.rpt"
 }

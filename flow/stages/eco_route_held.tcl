@@ -68,6 +68,25 @@ foreach net [$block getNets] {
 }
 puts "held nets: $held with $boxes shapes, touched nets: [llength $touched]"
 
+# Keep the touched nets out of the boxes where an earlier round left a violation that no held net can mend
+set keepouts 0
+set tech [[ord::get_db] getTech]
+set file [open $::env(ECO_KEEPOUTS)]
+foreach line [split [string trim [read $file]] "\n"] {
+  if {$line eq ""} {
+    continue
+  }
+  lassign $line name x1 y1 x2 y2
+  set layer [$tech findLayer $name]
+  if {$layer eq "NULL"} {
+    error "keep-out on unknown layer: $line"
+  }
+  odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2
+  incr keepouts
+}
+close $file
+puts "keep-outs: $keepouts"
+
 # Route the touched nets
 set_routing_layers -signal $::min_routing_layer-$::max_routing_layer -clock $::min_clock_layer-$::max_routing_layer
 foreach {layer adjustment} {M2 0.45 M3 0.35 M4 0.20 M5 0.15 M6 0.10 M7 0.10} {
