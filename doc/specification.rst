@@ -1351,8 +1351,15 @@ Both changes are designed in now, and each stays within 30 gates.
 The ECO script reads the routed A database, rewires spare cells only, reroutes the touched nets with the base
 layers frozen, and writes the B database and GDS. The touched nets are routed in a session of their own that
 holds every other net as special wiring. That session's router does not check corner spacing against the held
-wires, so the result is checked around each touched net with the router's own checker, and a held net named in
-a violation is routed again with the touched nets, for up to 6 rounds (run 13b needed 5, run 14 all 6). No instance is added,
+wires, so the result is checked around each touched net with the router's own checker. A held signal net named
+in a violation with a touched net is routed again with the touched nets in the next round. A violation that
+names no such net, one with a clock or supply wire that the respin must not move or one of a touched net alone,
+becomes a keep-out: the next round routes with a routing obstruction over the violation's box, grown by one
+pitch of its layer, which lives only in the routing session. The check runs up to 8 rounds (run 13b needed 5,
+run 14 all of its 6), and the respin fails when a violation at a touched net is left, so that no layout with
+one reaches sign-off; ``make respin-route-bad`` shows that failure on a stray wire laid over a clock wire.
+A clean rebuild of release 1.0, whose check lacked keep-outs, ended its rounds on a corner-spacing violation
+between a used spare's tie net and a clock wire and wrote the database with a warning. No instance is added,
 removed, resized or moved, and nothing below M1 changes. ``gsu_b`` uses the same limits with a frozen table:
 placement, base layers, pins, outline, and every routing layer from M1 to M7 with its vias, except the touched
 nets whose shapes changed, which ``make frozen-except`` writes from the respin (33 nets in run 13b, 32 in run 14).
