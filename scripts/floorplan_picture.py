@@ -1,10 +1,11 @@
 # Floorplan picture with named macros and port groups
 
-import re
 import sys
 
 import klayout.db as db
 import klayout.lay as lay
+
+from floorplan_names import PORT_GROUPS, macro_name, port_group
 
 source, target = sys.argv[1], sys.argv[2]
 dbu = 0.001
@@ -29,21 +30,7 @@ def label(text, x, y, height, layer, rotate=False):
     top.shapes(layers[layer]).insert(shapes)
 
 
-def macro_name(name):
-    for pattern, text in ((r"u_bank\.g_bank\\?\[(\d+)", "bank {}"),
-                          (r"u_iqueue\.g_macro\\?\[(\d+)", "index queue {}"),
-                          (r"u_reorder\.g_rf\\?\[(\d+)", "reorder {}")):
-        found = re.search(pattern, name)
-        if found:
-            return text.format(found.group(1))
-    return name
-
-
-# Name port groups as the pin plan does
-groups = [("core request", r"core_req_"), ("core response", r"core_rsp_"), ("channel command", r"chn_cmd_"),
-          ("channel write", r"chn_(wdata|wack)"), ("channel read", r"chn_rdata"),
-          ("register, scan, clocks and resets", r".")]
-ports = {name: [] for name, _ in groups}
+ports = {name: [] for name, _ in PORT_GROUPS}
 outline = None
 print(f"floorplan_picture: reading {source}")
 for line in open(source):
@@ -60,10 +47,7 @@ for line in open(source):
               rotate=(y2 - y1) > (x2 - x1))
     elif fields[0] == "port":
         name, x, y = fields[1], float(fields[3]), float(fields[4])
-        for group, pattern in groups:
-            if re.match(pattern, name):
-                ports[group].append((x, y))
-                break
+        ports[port_group(name)].append((x, y))
 if outline is None:
     sys.exit("floorplan_picture: no outline in the input")
 
