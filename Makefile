@@ -11,7 +11,7 @@ SIGNOFF_PAIR_CORES ?= 7
 SIGNOFF_B_CORES ?= 8
 
 .PHONY: all ci bench mutants coverage early model unit signoff signoff-a signoff-b signoff-run signoff-run-b release release-run release-run-b views-b own-checks own-checks-b check-floorplan check-floorplan-bad \
-  check-reset check-reset-bad check-reset-b check-reset-b-bad check-scan check-scan-bad picture clean
+  check-reset check-reset-bad check-reset-b check-reset-b-bad check-scan check-scan-bad picture layout-picture clean
 
 all: ci
 
@@ -171,6 +171,16 @@ picture: 2_4_pdn
 	GSU_DB=$(PLACE_RESULTS)/2_4_pdn.odb GSU_FLOORPLAN=$(PLACE_RESULTS)/floorplan.txt \
 	  $(OPENROAD) -no_init -exit scripts/floorplan_picture.tcl
 	$(PYTHON_EXE) scripts/floorplan_picture.py $(PLACE_RESULTS)/floorplan.txt doc/floorplan.png
+
+# Routed layout picture of the README, with the macros and ports drawn over a final database
+LAYOUT_DB ?= $(PLACE_RESULTS)/6_final.odb
+LAYOUT_PICTURE ?= runs/14_one_make_signoff_macros.png
+layout-picture:
+	@test -f $(LAYOUT_DB) || { echo "layout-picture: no database $(LAYOUT_DB)"; exit 1; }
+	@mkdir -p build/picture
+	GSU_DB=$(LAYOUT_DB) GSU_FLOORPLAN=build/picture/layout.txt GSU_LAYOUT_RAW=build/picture/layout.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -threads 2 -exit scripts/layout_picture.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py build/picture/layout.txt build/picture/layout.png $(LAYOUT_PICTURE)
 
 clean:
 	rm -rf build/gsu build/signoff
