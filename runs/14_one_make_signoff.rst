@@ -10,6 +10,21 @@ so make rebuilt none: the databases that were signed off are the ones the first 
 bars (``make release``) then passed on both steppings of these databases at 5957466 (section Release
 bars), and the commit that records them is release 1.0.
 
+Correction, after release 1.0: the text below said that one ``make signoff`` from a clean checkout gives
+SIGNOFF PASS at both levels. That held for run 14's layout only. One ``make signoff`` in a fresh clone of
+release 1.0 (1b22641), with an empty ``build/`` on 15 cores, gave SIGNOFF PASS at ``gsu`` (28 checks, setup
++12.1 ps, hold +7.1 ps) with another layout than run 14's, and SIGNOFF FAIL at ``gsu_b``: the respin's route
+check stopped after round 2 on a violation that no held signal net could mend, the stage wrote the database
+with a warning, and sign-off's routing check failed on it::
+
+    ECO route round 2: 1 violations at touched nets, 64 elsewhere in the checked boxes, held nets joining: 0
+    FAIL  routing      5 of 6 items passed
+            fail rules/Corner_Spacing/M2: 1 in .../routing/violations.txt: clknet_leaf_5_clk_regs and spare_28_tie3 at 87.221 110.907 um
+
+Both causes, the route check that ended without mending it and the layout that differed from run to run,
+are taken up in run 15's record (Release 1.0.1: a route check that fails and a layout that repeats), which
+release 1.0.1 rests on.
+
 .. image:: 14_one_make_signoff.png
    :width: 320
 
