@@ -22,6 +22,10 @@ $(eval $(call place_stage,5_3_shift,$(PLACE_RESULTS)/5_3_eco.odb,$(FINISH_COMMON
 $(eval $(call place_stage,5_4_fill,$(PLACE_RESULTS)/5_3_shift.odb,$(FINISH_COMMON)))
 $(eval $(call place_stage,6_final,$(PLACE_RESULTS)/5_4_fill.odb,$(FINISH_COMMON),$(ROUTE_CORES)))
 
+# The final stage writes these beside its database; make signoff's B side needs them to exist as targets
+$(PLACE_RESULTS)/6_final.def $(PLACE_RESULTS)/6_final.v $(PLACE_RESULTS)/6_final_logic.v \
+  $(PLACE_RESULTS)/6_final.spef: $(PLACE_RESULTS)/6_final.odb ;
+
 stitch: 3_5_stitch
 cts: 4_1_cts
 route: 5_2_route
