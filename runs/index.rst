@@ -26,3 +26,5 @@ that gives the figure.
    14_one_make_signoff, "8a23209 (stages), 0884357 (sign-off)", sign-off (B stepping, run 14), 11.8, 0, 7.1, 0, 0, 11300, 57.1%
    14_one_make_signoff, "8a23209 (stages), 5957466 (release)", release bars (run 14), 12.5, 0, 7.0, 0, 0, 11300, 57.1%
    14_one_make_signoff, "8a23209 (stages), 5957466 (release)", release bars (B stepping, run 14), 11.8, 0, 7.1, 0, 0, 11300, 57.1%
+   15_release_1_0_1, "9ede700 (to global route), daeaac9 (rest)", sign-off (run 15), 11.9, 0, 6.8, 0, 0, 11312, 57.1%
+   15_release_1_0_1, "9ede700 (to global route), daeaac9 (rest)", sign-off (B stepping, run 15), 12.7, 0, 6.7, 0, 0, 11312, 57.1%
