@@ -64,9 +64,11 @@ check-reset-b-bad: gsu_b_sources
 	RESET_RTL=$(GSU_B_RESULTS)/rtl RESET_NAME=gsu_b bash tests/reset/run.sh --case tests/cases/reset_enable_without_reset.sed
 
 # Scan shift through every chain of the stitched netlist, and its failing case
+# The clock tree stage reorders the chains, so netlists from it on take its chain file
 SCAN_NETLIST ?= $(PLACE_RESULTS)/3_5_stitch.v
+SCAN_CHAINS ?= $(PLACE_RESULTS)/scan_chains.txt
 check-scan: 3_5_stitch
-	bash tests/scan/run.sh $(SCAN_NETLIST) $(PLACE_RESULTS)/scan_chains.txt
+	bash tests/scan/run.sh $(SCAN_NETLIST) $(SCAN_CHAINS)
 
 check-scan-bad: 3_5_stitch
 	bash tests/scan/run.sh --case tests/cases/scan_swap_si.py $(SCAN_NETLIST) $(PLACE_RESULTS)/scan_chains.txt
@@ -149,7 +151,7 @@ own-checks: $(PLACE_RESULTS)/6_final.odb
 	CHECK_FLOORPLAN_DB=$(PLACE_RESULTS)/6_final.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl || status=1; \
 	GSU_SPEF_SLOW=$(PLACE_RESULTS)/6_final.spef GSU_SPEF_FAST=$(PLACE_RESULTS)/6_final.spef $(MAKE) clock-report || status=1; \
 	$(MAKE) clock-report-bad || status=1; \
-	$(MAKE) check-scan SCAN_NETLIST=$(PLACE_RESULTS)/6_final.v || status=1; \
+	$(MAKE) check-scan SCAN_NETLIST=$(PLACE_RESULTS)/6_final.v SCAN_CHAINS=$(PLACE_RESULTS)/scan_chains_cts.txt || status=1; \
 	$(MAKE) check-reset check-reset-bad || status=1; \
 	$(MAKE) check-views check-views-bad || status=1; \
 	exit $$status
@@ -161,7 +163,7 @@ own-checks-b: $(RESPIN_RESULTS)/6_final.odb
 	$(MAKE) respin-checks || status=1; \
 	CLOCK_DB=$(RESPIN_RESULTS)/6_final.odb GSU_SPEF_SLOW=$(RESPIN_RESULTS)/6_final.spef \
 	  GSU_SPEF_FAST=$(RESPIN_RESULTS)/6_final.spef $(MAKE) clock-report || status=1; \
-	$(MAKE) check-scan SCAN_NETLIST=$(RESPIN_RESULTS)/6_final.v || status=1; \
+	$(MAKE) check-scan SCAN_NETLIST=$(RESPIN_RESULTS)/6_final.v SCAN_CHAINS=$(PLACE_RESULTS)/scan_chains_cts.txt || status=1; \
 	$(MAKE) check-reset-b check-reset-b-bad || status=1; \
 	$(MAKE) check-views VIEWS_DIR=$(VIEWS_B) || status=1; \
 	exit $$status

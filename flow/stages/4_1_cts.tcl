@@ -60,7 +60,7 @@ proc split_by_location {points size span} {
 # enable nets, so every register sees the same gated clock. The copies sit at their group's centroid.
 # An ICGx5 copy with 32 registers over 70 um gave 75 ps of clock-pin slew at the typical corner once routed,
 # against sign-off's 60 ps. Groups of 16 within 40 um give 33 ps before routing, which leaves room for the routed wires.
-set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+set gate_master [[ord::get_db] findMaster $clock_gate_master]
 set gate_group_size 16
 set gate_group_span [dbu 40.0]
 set gate_count 0
@@ -341,7 +341,7 @@ foreach buffer $scan_enable_buffers {
 # Build the trees
 # Only the root nets get a tree, so every clock gate drives its registers directly. Without insertion delay the
 # gates' clock pins join the register tree as plain sinks, rather than a macro tree balanced to the deepest gate.
-set tree_buffer BUFx12_ASAP7_75t_L
+set tree_buffer $clock_tree_buffer
 clock_tree_synthesis \
   -clk_nets [list [[[$block findBTerm clk] getNet] getName] [[[$block findBTerm reg_clk] getNet] getName]] \
   -buf_list $tree_buffer \
@@ -486,7 +486,8 @@ proc clock_input {inst} {
 
 # Give the registers on an inner tree net a leaf buffer of their own
 # The tree builder leaves a few registers on nets that also feed the next level. They arrive a buffer early, and
-# a delay ahead of their driver would move the whole subtree.
+# a delay ahead of their driver would move the whole subtree. Its dummy loads (clkload*) feed nothing, and taking
+# them for tree branches put 29 register groups a buffer late, which set the balancing target 28 ps later.
 set split_index 0
 foreach leaf [leaf_buffers [[$block findBTerm clk] getNet]] {
   set net [[$leaf findITerm Y] getNet]
@@ -499,7 +500,7 @@ foreach leaf [leaf_buffers [[$block findBTerm clk] getNet]] {
     set master [[[$term getInst] getMaster] getName]
     if {[string match *DFF* $master] || [string match SDF* $master]} {
       lappend registers $term
-    } else {
+    } elseif {![string match clkload* [[$term getInst] getName]]} {
       set feeds_tree 1
     }
   }
@@ -731,6 +732,106 @@ foreach {gate pins} $gates offset $offsets {
   }
 }
 check_placement -verbose
+estimate_parasitics -placement
+
+# Reorder each scan chain by clock group
+# A scan link inside one clock group shares the whole clock path, so its hold check sees no derate on the
+# branches, while a link between groups sees 5% of both branches below their common point. Stitching by location
+# before the tree left about half the links between groups. Each chain keeps its flops and ends, and visits its
+# groups in the order they first appear, each group's flops in their old order.
+proc chain_group {inst} {
+  set driver [net_driver [[$inst findITerm CLK] getNet]]
+  return [expr {$driver eq {} ? {} : [$driver getName]}]
+}
+
+set file [open [stage_path scan_chains.txt]]
+set chain_lines [split [string trim [read $file]] "\n"]
+close $file
+set chain_order {}
+set chain_headers [dict create]
+foreach line $chain_lines {
+  if {[string match "#*" $line]} {
+    continue
+  }
+  if {[regexp {^chain (\d+) } $line -> chain]} {
+    dict set chain_headers $chain $line
+    lappend chain_order $chain
+    continue
+  }
+  if {![regexp {^(\d+) (\d+) (\S+)$} $line -> chain position name]} {
+    error "scan chain file: cannot read '$line'"
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "scan chain file: no instance $name"
+  }
+  dict lappend chain_flops $chain $inst
+}
+
+set links_before 0
+set links_after 0
+set report [open [stage_path scan_chains_cts.txt] w]
+puts $report "# Written by flow/stages/4_1_cts.tcl: the chains of 3_5_stitch reordered by clock group, chain clock length scan_in scan_out, then chain position flop"
+foreach chain $chain_order {
+  set flops [dict get $chain_flops $chain]
+  set groups [dict create]
+  set previous {}
+  foreach inst $flops {
+    set group [chain_group $inst]
+    if {$previous ne {} && $group ne $previous} {
+      incr links_before
+    }
+    set previous $group
+    dict lappend groups $group $inst
+  }
+  set ordered [concat {*}[dict values $groups]]
+  set position [expr {[llength $ordered] - 1}]
+  while {$position > 0 && [string match *_sync.first_stage* [[lindex $ordered $position] getName]]} {
+    incr position -1
+  }
+  if {$position != [llength $ordered] - 1} {
+    set last [lindex $ordered end]
+    lset ordered end [lindex $ordered $position]
+    lset ordered $position $last
+  }
+
+  # Rewire scan inputs and the scan output buffer
+  set in_net [[[lindex $flops 0] findITerm SI] getNet]
+  set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set out_pin {}
+  foreach term [$out_net getITerms] {
+    if {[$term isOutputSignal]} {
+      set out_pin [[$term getInst] findITerm A]
+    }
+  }
+  if {$out_pin eq {}} {
+    error "scan_out\[$chain\] has no driving buffer"
+  }
+  foreach inst $flops {
+    [$inst findITerm SI] disconnect
+  }
+  $out_pin disconnect
+  set previous_net $in_net
+  set previous {}
+  foreach inst $ordered {
+    [$inst findITerm SI] connect $previous_net
+    set previous_net [[$inst findITerm QN] getNet]
+    set group [chain_group $inst]
+    if {$previous ne {} && $group ne $previous} {
+      incr links_after
+    }
+    set previous $group
+  }
+  $out_pin connect $previous_net
+  puts $report [dict get $chain_headers $chain]
+  set index 0
+  foreach inst $ordered {
+    puts $report "$chain $index [$inst getName]"
+    incr index
+  }
+}
+close $report
+puts "scan links between clock groups: $links_before before, $links_after after reordering"
 estimate_parasitics -placement
 
 # Time with propagated clocks and budgets at the tree's arrival

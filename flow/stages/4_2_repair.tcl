@@ -5,6 +5,7 @@ source [file dirname [info script]]/repair.tcl
 load_finish_stage 4_1_cts.odb 1
 set_placement_rc
 set_dont_use $dont_use_cells
+unset_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
 estimate_parasitics -placement
 report_corner_summary "after the clock tree"
 

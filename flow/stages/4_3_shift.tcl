@@ -8,6 +8,7 @@ read_db [stage_path 4_2_repair.odb]
 read_sdc $::env(SHIFT_SDC)
 set_placement_rc
 set_dont_use $dont_use_cells
+unset_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
 estimate_parasitics -placement
 report_corner_summary "shift before repair"
 

@@ -5,6 +5,7 @@ source [file dirname [info script]]/repair.tcl
 load_finish_stage 4_3_shift.odb 1
 set_routing_rc
 set_dont_use $dont_use_cells
+unset_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
 
 # Reserve tracks by layer
 # Lower layers carry the pin access and the short nets, so they keep more of their tracks in reserve.

@@ -16,6 +16,7 @@ load_finish_stage 5_2_route.odb 1
 set block [ord::get_db_block]
 set_routing_rc
 set_dont_use $dont_use_cells
+unset_dont_use [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
 
 # Extract the routed wires in a session of their own, as the threshold ECO does
 exec env EXTRACT_DB=5_2_route.odb EXTRACT_SPEF=5_2_rebuffer_in.spef \

@@ -34,6 +34,15 @@ set tap_distance 25
 set tie_low_master TIELOx1_ASAP7_75t_R
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
 
+# Hold repair may use the kit's hold buffers, which the *xp* pattern above bars with the small cells
+# One HB4xp67 took the place of about two BUFx2 on the hold paths after the clock tree.
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# Clock tree and clock gate copies in SLVT
+# The LVT tree put the latest group 372 ps after the port at SS before balancing, about 45 ps later than SLVT.
+set clock_tree_buffer BUFx12_ASAP7_75t_SL
+set clock_gate_master ICGx5_ASAP7_75t_SL
+
 # Repair may use every threshold. Run 02 held it off SLVT and left the R3 loop
 # 9 ps short with SLVT at 10.7% of cells, far under the 32% cap.
 set repair_dont_use {}
