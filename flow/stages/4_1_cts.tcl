@@ -737,11 +737,37 @@ estimate_parasitics -placement
 # Reorder each scan chain by clock group
 # A scan link inside one clock group shares the whole clock path, so its hold check sees no derate on the
 # branches, while a link between groups sees 5% of both branches below their common point. Stitching by location
-# before the tree left about half the links between groups. Each chain keeps its flops and ends, and visits its
-# groups in the order they first appear, each group's flops in their old order.
+# before the tree left about half the links between groups. Each chain keeps its flops, visits its groups in the
+# order they first appear, and walks each group from the flop nearest to the last one, so the chain wire stays
+# short.
 proc chain_group {inst} {
   set driver [net_driver [[$inst findITerm CLK] getNet]]
   return [expr {$driver eq {} ? {} : [$driver getName]}]
+}
+
+# Order one group's flops by nearest neighbour, from the flop nearest to a point
+proc walk_group {insts x y} {
+  set left $insts
+  set walked {}
+  while {[llength $left] > 0} {
+    set best 0
+    set best_distance {}
+    set index 0
+    foreach inst $left {
+      lassign [$inst getLocation] inst_x inst_y
+      set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+      if {$best_distance eq {} || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set inst [lindex $left $best]
+    lappend walked $inst
+    set left [lreplace $left $best $best]
+    lassign [$inst getLocation] x y
+  }
+  return $walked
 }
 
 set file [open [stage_path scan_chains.txt]]
@@ -770,12 +796,24 @@ foreach line $chain_lines {
 
 set links_before 0
 set links_after 0
+set length_before 0
+set length_after 0
+proc chain_length {insts} {
+  set length 0
+  foreach first [lrange $insts 0 end-1] second [lrange $insts 1 end] {
+    lassign [$first getLocation] x1 y1
+    lassign [$second getLocation] x2 y2
+    incr length [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+  }
+  return $length
+}
 set report [open [stage_path scan_chains_cts.txt] w]
 puts $report "# Written by flow/stages/4_1_cts.tcl: the chains of 3_5_stitch reordered by clock group, chain clock length scan_in scan_out, then chain position flop"
 foreach chain $chain_order {
   set flops [dict get $chain_flops $chain]
   set groups [dict create]
   set previous {}
+  incr length_before [chain_length $flops]
   foreach inst $flops {
     set group [chain_group $inst]
     if {$previous ne {} && $group ne $previous} {
@@ -784,7 +822,13 @@ foreach chain $chain_order {
     set previous $group
     dict lappend groups $group $inst
   }
-  set ordered [concat {*}[dict values $groups]]
+  lassign [[lindex $flops 0] getLocation] x y
+  set ordered {}
+  dict for {group members} $groups {
+    set walked [walk_group $members $x $y]
+    lappend ordered {*}$walked
+    lassign [[lindex $walked end] getLocation] x y
+  }
   set position [expr {[llength $ordered] - 1}]
   while {$position > 0 && [string match *_sync.first_stage* [[lindex $ordered $position] getName]]} {
     incr position -1
@@ -823,6 +867,7 @@ foreach chain $chain_order {
     set previous $group
   }
   $out_pin connect $previous_net
+  incr length_after [chain_length $ordered]
   puts $report [dict get $chain_headers $chain]
   set index 0
   foreach inst $ordered {
@@ -832,6 +877,7 @@ foreach chain $chain_order {
 }
 close $report
 puts "scan links between clock groups: $links_before before, $links_after after reordering"
+puts [format "scan chain wire, flop to flop: %.0f um before, %.0f um after" [um $length_before] [um $length_after]]
 estimate_parasitics -placement
 
 # Time with propagated clocks and budgets at the tree's arrival
