@@ -637,8 +637,9 @@ acknowledge toggle would be acknowledged as good.
 Clock tree
 ==========
 
-The tree builder buffers only the two root nets, with BUFx12 and sink clusters of at most 30 pins within 30
-um. Every clock gate copy is a sink of the ``clk`` tree and drives its flops directly. The SRAM clock pins are
+The tree builder buffers only the two root nets, with BUFx12 in SLVT and sink clusters of at most 30 pins
+within 30 um. In LVT each level took 50 to 75 ps at SS, and the latest group arrived 372 ps after the port
+before balancing, against 325 ps in SLVT. Every clock gate copy is a sink of the ``clk`` tree and drives its flops directly. The SRAM clock pins are
 taken off the tree before it is built and hung afterwards on a buffer of their own beside the pins, driven
 from the net that feeds the nearest leaf buffer, because the tree builder would otherwise give them a tree of
 their own, balanced apart from the flops that talk to them.
@@ -647,8 +648,10 @@ A group is the flops behind one clock gate copy or one free leaf buffer, or one 
 wires are repaired and the tree is legalized, each group is brought to the latest group's mean arrival at SS
 with a chain of delay buffers ahead of its driver. The chains mix the three thresholds of BUFx2 (about 31, 23
 and 20 ps each as loaded), so a chain comes within 4 ps of what its group lacks. Flops that the tree builder
-left on an inner net, next to the buffers of the level below, first get a leaf buffer of their own. The
-balance is measured again after each legalization, until no chain changes.
+left on an inner net, next to the buffers of the level below, first get a leaf buffer of their own. The tree
+builder's dummy loads (``clkload*``) do not count as buffers of the level below, since they feed nothing, and
+taking them for tree branches made 29 such leaf buffers whose groups set the target 13 ps later. The balance
+is measured again after each legalization, until no chain changes.
 
 The threshold ECO on the routed database never swaps a cell that drives a clock net. In run 07 it moved 32
 tree buffers and 6 gate copies to SLVT on launch paths, which made their groups up to 30 ps early and took the
@@ -1203,6 +1206,18 @@ previous flop's QN, so every stage of a chain inverts, and a chain of odd length
 inverted. A chain never ends on a synchronizer's first stage, and the stage writes the chain list (chain,
 clock, length, then each flop in order) beside the database for the scan shift simulation. Each scan input
 reaches its first flop through a buffer at its pin.
+
+Once the clock tree is built, each chain is reordered by clock group, because a scan link between two flops
+of one group shares their whole clock path and needs no hold pad, while a link between groups sees the
+derates of both branches. Each chain keeps its flops, visits its groups in the order they first appeared, and
+walks each group from the flop nearest to the last one. On run 15's tree this cut the links between groups
+from 6,401 to 1,989 and the hold pads after the tree from 4,168 to 2,025, for 28.9 mm of chain wire against
+22.5 mm. The clock tree stage writes the new chain list (``scan_chains_cts.txt``), which the scan shift
+simulation of the final netlists reads.
+
+Hold repair may use the kit's hold buffers HB1xp67 to HB4xp67. The platform's dont-use pattern ``*xp*``,
+taken over for the small cells, also bars them, which left every hold pad a string of BUFx2. One HB4xp67 took
+the place of about two BUFx2 after the tree (5,131 cells against 7,928 on run 14's tree).
 
 Clock gates come from the ``gsu_clock_gate`` wrapper, an ICGx1 with its test enable on ``scan_en``. They sit
 on the table entries, the reorder bookkeeping and the wide pipeline registers. Before the clock tree is built,
