@@ -650,7 +650,7 @@ with a chain of delay buffers ahead of its driver. The chains mix the three thre
 and 20 ps each as loaded), so a chain comes within 4 ps of what its group lacks. Flops that the tree builder
 left on an inner net, next to the buffers of the level below, first get a leaf buffer of their own. The tree
 builder's dummy loads (``clkload*``) do not count as buffers of the level below, since they feed nothing, and
-taking them for tree branches made 29 such leaf buffers whose groups set the target 13 ps later. The balance
+taking them for tree branches made 29 such leaf buffers whose groups set the target 16 ps later. The balance
 is measured again after each legalization, until no chain changes.
 
 The threshold ECO on the routed database never swaps a cell that drives a clock net. In run 07 it moved 32

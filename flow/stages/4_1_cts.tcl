@@ -487,7 +487,7 @@ proc clock_input {inst} {
 # Give the registers on an inner tree net a leaf buffer of their own
 # The tree builder leaves a few registers on nets that also feed the next level. They arrive a buffer early, and
 # a delay ahead of their driver would move the whole subtree. Its dummy loads (clkload*) feed nothing, and taking
-# them for tree branches put 29 register groups a buffer late, which set the balancing target 28 ps later.
+# them for tree branches put 29 register groups a buffer late, which set the balancing target 16 ps later.
 set split_index 0
 foreach leaf [leaf_buffers [[$block findBTerm clk] getNet]] {
   set net [[$leaf findITerm Y] getNet]
