@@ -1211,7 +1211,7 @@ Once the clock tree is built, each chain is reordered by clock group, because a 
 of one group shares their whole clock path and needs no hold pad, while a link between groups sees the
 derates of both branches. Each chain keeps its flops, visits its groups in the order they first appeared, and
 walks each group from the flop nearest to the last one. On run 15's tree this cut the links between groups
-from 6,401 to 1,989 and the hold pads after the tree from 4,168 to 2,025, for 28.9 mm of chain wire against
+from 6,401 to 1,989 and the hold pads after the tree from 4,168 to 2,150, for 28.9 mm of chain wire against
 22.5 mm. The clock tree stage writes the new chain list (``scan_chains_cts.txt``), which the scan shift
 simulation of the final netlists reads.
 
