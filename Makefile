@@ -129,8 +129,9 @@ release-run-b:
 
 # Hand-off views of the B stepping, written as the A stepping's are
 VIEWS_B = $(RESPIN_RESULTS)/views
-$(VIEWS_B)/gsu_%.lib: $(RESPIN_RESULTS)/6_final.odb $(PLACE_STAGE_DIR)/6_views.tcl $(FINISH_COMMON)
+$(VIEWS_B)/gsu_%_early.lib $(VIEWS_B)/gsu_%_late.lib: $(RESPIN_RESULTS)/6_final.odb $(PLACE_STAGE_DIR)/6_views.tcl $(FINISH_COMMON)
 	@mkdir -p $(VIEWS_B) $(RESPIN_LOGS)
+	@rm -f $(VIEWS_B)/gsu_$*.lib
 	@PLACE_RESULTS=$(RESPIN_RESULTS) VIEW_CORNER=$* $(OPENROAD) -no_init -exit $(PLACE_STAGE_DIR)/6_views.tcl \
 	  > $(RESPIN_LOGS)/6_views_$*.log 2>&1 || { tail -n 30 $(RESPIN_LOGS)/6_views_$*.log; echo "B views at $*: FAILED"; exit 1; }
 	@echo "B views at $*: done"
@@ -140,7 +141,7 @@ $(VIEWS_B)/gsu_shift.sdc: $(RESPIN_RESULTS)/6_final.odb $(PLACE_STAGE_DIR)/6_vie
 	@PLACE_RESULTS=$(RESPIN_RESULTS) VIEW_CORNER=shift $(OPENROAD) -no_init -exit $(PLACE_STAGE_DIR)/6_views.tcl \
 	  > $(RESPIN_LOGS)/6_views_shift.log 2>&1 || { tail -n 30 $(RESPIN_LOGS)/6_views_shift.log; echo "B shift constraints: FAILED"; exit 1; }
 
-views-b: $(VIEWS_B)/gsu_slow.lib $(VIEWS_B)/gsu_fast.lib $(VIEWS_B)/gsu_shift.sdc $(RESPIN_RESULTS)/6_final.gds
+views-b: $(addprefix $(VIEWS_B)/,$(VIEW_LIBERTIES)) $(VIEWS_B)/gsu_shift.sdc $(RESPIN_RESULTS)/6_final.gds
 	cp $(RESPIN_RESULTS)/6_final.gds $(RESPIN_RESULTS)/6_final_logic.v $(RESPIN_RESULTS)/6_final.spef $(VIEWS_B)/
 	@ls $(VIEWS_B)
 

@@ -55,10 +55,14 @@ $(PLACE_RESULTS)/6_final.gds: $(PLACE_RESULTS)/6_final.odb
 
 gds: $(PLACE_RESULTS)/6_final.gds
 
-# Write the hand-off views, one corner a session
+# Write the hand-off views, one corner a session, each corner as an early and a late Liberty
+# A views folder written before the split still holds gsu_slow.lib and gsu_fast.lib, whose single clock-to-output
+# arc is the late one, so they are removed to keep them out of a hand-off.
 VIEWS = $(PLACE_RESULTS)/views
-$(VIEWS)/gsu_%.lib: $(PLACE_RESULTS)/6_final.odb $(PLACE_STAGE_DIR)/6_views.tcl $(FINISH_COMMON)
+VIEW_LIBERTIES = $(foreach corner,slow fast,$(foreach side,early late,gsu_$(corner)_$(side).lib))
+$(VIEWS)/gsu_%_early.lib $(VIEWS)/gsu_%_late.lib: $(PLACE_RESULTS)/6_final.odb $(PLACE_STAGE_DIR)/6_views.tcl $(FINISH_COMMON)
 	@mkdir -p $(VIEWS) $(PLACE_LOGS)
+	@rm -f $(VIEWS)/gsu_$*.lib
 	@VIEW_CORNER=$* $(OPENROAD) -no_init -exit $(PLACE_STAGE_DIR)/6_views.tcl > $(PLACE_LOGS)/6_views_$*.log 2>&1 || \
 	  { tail -n 30 $(PLACE_LOGS)/6_views_$*.log; echo "views at $*: FAILED"; exit 1; }
 	@echo "views at $*: done"
@@ -69,7 +73,7 @@ $(VIEWS)/gsu_shift.sdc: $(PLACE_RESULTS)/6_final.odb $(PLACE_STAGE_DIR)/6_views.
 	  { tail -n 30 $(PLACE_LOGS)/6_views_shift.log; echo "shift constraints: FAILED"; exit 1; }
 	@echo "shift constraints: done"
 
-views: $(VIEWS)/gsu_slow.lib $(VIEWS)/gsu_fast.lib $(VIEWS)/gsu_shift.sdc $(PLACE_RESULTS)/6_final.gds
+views: $(addprefix $(VIEWS)/,$(VIEW_LIBERTIES)) $(VIEWS)/gsu_shift.sdc $(PLACE_RESULTS)/6_final.gds
 	cp $(PLACE_RESULTS)/6_final.gds $(PLACE_RESULTS)/6_final_logic.v $(PLACE_RESULTS)/6_final.spef $(VIEWS)/
 	@ls $(VIEWS)
 

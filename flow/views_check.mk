@@ -11,7 +11,7 @@ OPENROAD ?= openroad
 PYTHON_EXE ?= python3
 
 # Time the routed block's ports at one corner, then read the views back against it
-# Arguments: corner, output folder, and a Liberty to read in place of the view's own
+# Arguments: corner, output folder, and a late and an early Liberty to read in place of the views' own
 define read_views
 	@mkdir -p $(2)
 	@echo "check-views: $(1) corner, routed block"
@@ -19,13 +19,13 @@ define read_views
 	  VIEWS_OUT=$(2) $(OPENROAD) -no_init -threads $(VIEWS_CHECK_THREADS) -exit scripts/read_views.tcl \
 	  > $(2)/block_$(1).log 2>&1 || { tail -n 20 $(2)/block_$(1).log; echo "check-views: FAIL the block could not be timed"; exit 1; }
 	@echo "check-views: $(1) corner, views through the top wrapper"
-	@VIEWS_SIDE=views VIEWS_CORNER=$(1) VIEWS_DIR=$(VIEWS_DIR) VIEWS_OUT=$(2) VIEWS_LIB=$(3) \
+	@VIEWS_SIDE=views VIEWS_CORNER=$(1) VIEWS_DIR=$(VIEWS_DIR) VIEWS_OUT=$(2) VIEWS_LATE_LIB=$(3) VIEWS_EARLY_LIB=$(4) \
 	  $(OPENROAD) -no_init -threads $(VIEWS_CHECK_THREADS) -exit scripts/read_views.tcl > $(2)/views_$(1).log 2>&1; \
 	  echo $$? > $(2)/views_$(1).status
 	@grep -v "^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components" $(2)/views_$(1).log
 endef
 
-# Read each corner's Liberty and the abstract back, and fail on a difference from the block
+# Read each corner's early and late Liberty and the abstract back, and fail on a difference from the block
 check-views:
 	$(call read_views,slow,$(VIEWS_CHECK_OUT))
 	$(call read_views,fast,$(VIEWS_CHECK_OUT))
@@ -38,12 +38,12 @@ check-views:
 	if [ -n "$$status" ]; then exit 1; fi; \
 	echo "check-views: pass on $(VIEWS_DIR)"
 
-# Show that the check catches one setup arc shifted in a copy of the slow Liberty
+# Show that the check catches one setup arc shifted in a copy of the slow late Liberty
 VIEWS_BAD_OUT = $(VIEWS_CHECK_OUT)/bad
 check-views-bad:
 	@mkdir -p $(VIEWS_BAD_OUT)
-	$(PYTHON_EXE) $(VIEWS_CASE) $(VIEWS_DIR)/gsu_slow.lib $(VIEWS_BAD_OUT)/gsu_slow_shifted.lib
-	$(call read_views,slow,$(VIEWS_BAD_OUT),$(VIEWS_BAD_OUT)/gsu_slow_shifted.lib)
+	$(PYTHON_EXE) $(VIEWS_CASE) $(VIEWS_DIR)/gsu_slow_late.lib $(VIEWS_BAD_OUT)/gsu_slow_late_shifted.lib
+	$(call read_views,slow,$(VIEWS_BAD_OUT),$(VIEWS_BAD_OUT)/gsu_slow_late_shifted.lib,)
 	@expected=$$(sed -n 's/^# Expected failure: *//p' $(VIEWS_CASE)); \
 	if [ "$$(cat $(VIEWS_BAD_OUT)/views_slow.status)" = 0 ]; then \
 	  echo "check-views-bad: the check passed a shifted arc"; exit 1; fi; \

@@ -166,15 +166,19 @@ if {$side eq "block"} {
 }
 
 # Read the views through a top wrapper
+# The early view is read as the min library and the late view as the max library, as the top reads them.
+# VIEWS_EARLY_LIB and VIEWS_LATE_LIB name a copy to read in place of either.
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lef $views_dir/gsu.lef
-set liberty $views_dir/gsu_$corner.lib
-if {[info exists ::env(VIEWS_LIB)] && $::env(VIEWS_LIB) ne ""} {
-  set liberty $::env(VIEWS_LIB)
+set liberty [dict create min $views_dir/gsu_${corner}_early.lib max $views_dir/gsu_${corner}_late.lib]
+foreach {side_name variable} {min VIEWS_EARLY_LIB max VIEWS_LATE_LIB} {
+  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+    dict set liberty $side_name $::env($variable)
+  }
 }
 set netlist $views_dir/6_final_logic.v
 set reference $out/block_$corner.tsv
-foreach input [list $lef $liberty $netlist $reference] {
+foreach input [list $lef {*}[dict values $liberty] $netlist $reference] {
   if {![file exists $input]} {
     stop "$input does not exist"
   }
@@ -184,11 +188,12 @@ foreach vt {R L SL} {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_lef $lef
-read_liberty $liberty
+read_liberty -min [dict get $liberty min]
+read_liberty -max [dict get $liberty max]
 read_verilog $root/tests/cases/gsu_top_wrapper.v
 link_design gsu_top
 apply_top_constraints $out/gsu_top_views_$corner.sdc
-puts "read_views: linked gsu_top on $liberty"
+puts "read_views: linked gsu_top on [dict get $liberty min] (min) and [dict get $liberty max] (max)"
 
 set failures 0
 proc verdict {item ok detail} {
@@ -256,17 +261,17 @@ set height [expr {[$master getHeight] / double([[ord::get_db_tech] getDbUnitsPer
 verdict "lef size" [expr {abs($width - [lindex $die 0]) < 0.001 && abs($height - [lindex $die 1]) < 0.001}] \
   [format "%.3f x %.3f um, die %.3f x %.3f um" $width $height {*}$die]
 
-# Read the clock insertion delay that the Liberty carries
+# Read the clock insertion delay, the shortest from the early view and the longest from the late one
 # The tool keeps these arcs for clock tree synthesis and reports no value for them, so they are read from the file.
-set text [read [set file [open $liberty]]]
-close $file
-foreach clock {clk reg_clk} {
-  set start [string first "pin(\"$clock\")" $text]
-  if {$start < 0} {
-    stop "the Liberty has no pin $clock"
-  }
-  set body [string range $text $start [string first "pin(" $text [expr {$start + 1}]]]
-  foreach side_name {min max} {
+foreach side_name {min max} {
+  set text [read [set file [open [dict get $liberty $side_name]]]]
+  close $file
+  foreach clock {clk reg_clk} {
+    set start [string first "pin(\"$clock\")" $text]
+    if {$start < 0} {
+      stop "the Liberty has no pin $clock"
+    }
+    set body [string range $text $start [string first "pin(" $text [expr {$start + 1}]]]
     set pattern "${side_name}_clock_tree_path;\\s*cell_rise\\(scalar\\)\\s*.\\s*values\\(\"(\[-0-9.\]+)\"\\)"
     if {![regexp $pattern $body -> value]} {
       stop "the Liberty has no ${side_name}_clock_tree_path on $clock"
