@@ -7,6 +7,7 @@ VIEWS_DB ?= $(patsubst %/views,%,$(VIEWS_DIR))/6_final.odb
 VIEWS_CHECK_OUT ?= build/viewcheck/$(notdir $(patsubst %/views,%,$(VIEWS_DIR)))
 VIEWS_CHECK_THREADS := 2
 VIEWS_CASE = tests/cases/views_setup_shifted.py
+VIEWS_EARLY_CASE = tests/cases/views_early_output_shifted.py
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
 
@@ -38,18 +39,28 @@ check-views:
 	if [ -n "$$status" ]; then exit 1; fi; \
 	echo "check-views: pass on $(VIEWS_DIR)"
 
-# Show that the check catches one setup arc shifted in a copy of the slow late Liberty
+# Fail unless the read-back of a case failed on the figure that the case names
+# Arguments: case, corner
+define expect_views_failure
+	@expected=$$(sed -n 's/^# Expected failure: *//p' $(1)); \
+	if [ "$$(cat $(VIEWS_BAD_OUT)/views_$(2).status)" = 0 ]; then \
+	  echo "check-views-bad: the check passed $(notdir $(1))"; exit 1; fi; \
+	if ! grep -qF "$$expected: " $(VIEWS_BAD_OUT)/mismatches_$(2).txt; then \
+	  echo "check-views-bad: the check did not report $$expected"; exit 1; fi; \
+	grep -F "$$expected: " $(VIEWS_BAD_OUT)/mismatches_$(2).txt; \
+	echo "check-views-bad: $(notdir $(1)) failed as expected"
+endef
+
+# Show that the check catches one setup arc shifted in a copy of the slow late Liberty, and one output's early
+# clock-to-output shifted 2 ps later in a copy of the fast early Liberty
 VIEWS_BAD_OUT = $(VIEWS_CHECK_OUT)/bad
 check-views-bad:
 	@mkdir -p $(VIEWS_BAD_OUT)
 	$(PYTHON_EXE) $(VIEWS_CASE) $(VIEWS_DIR)/gsu_slow_late.lib $(VIEWS_BAD_OUT)/gsu_slow_late_shifted.lib
 	$(call read_views,slow,$(VIEWS_BAD_OUT),$(VIEWS_BAD_OUT)/gsu_slow_late_shifted.lib,)
-	@expected=$$(sed -n 's/^# Expected failure: *//p' $(VIEWS_CASE)); \
-	if [ "$$(cat $(VIEWS_BAD_OUT)/views_slow.status)" = 0 ]; then \
-	  echo "check-views-bad: the check passed a shifted arc"; exit 1; fi; \
-	if ! grep -q "^$$expected: " $(VIEWS_BAD_OUT)/mismatches_slow.txt; then \
-	  echo "check-views-bad: the check did not report $$expected"; exit 1; fi; \
-	grep "^$$expected: " $(VIEWS_BAD_OUT)/mismatches_slow.txt; \
-	echo "check-views-bad: failed as expected"
+	$(call expect_views_failure,$(VIEWS_CASE),slow)
+	$(PYTHON_EXE) $(VIEWS_EARLY_CASE) $(VIEWS_DIR)/gsu_fast_early.lib $(VIEWS_BAD_OUT)/gsu_fast_early_shifted.lib
+	$(call read_views,fast,$(VIEWS_BAD_OUT),,$(VIEWS_BAD_OUT)/gsu_fast_early_shifted.lib)
+	$(call expect_views_failure,$(VIEWS_EARLY_CASE),fast)
 
 .PHONY: check-views check-views-bad

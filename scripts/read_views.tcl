@@ -8,17 +8,16 @@ set root [file normalize [file dirname [info script]]/..]
 file mkdir $out
 puts "read_views: $side side at the $corner corner, views in $views_dir"
 
-# Tolerance in ps
+# Tolerances in ps
 # Both sides time the same ports under the same constraints with one corner loaded, so a figure that the views
 # copy from the block agrees to rounding. 5 ps stays under the 8 ps hold uncertainty that the top adds to every
-# check, so a difference within it can't hide a hold miss at the top. Note that write_timing_model writes only
-# the late clock-to-output, so the early figure can differ by more.
+# check, so a difference within it can't hide a hold miss at the top.
 set tolerance 5.0
 
-# The model holds one clock-to-output arc, the late one, so its early figure sits above the block's by the
-# spread between the block's shortest and longest path to each output. The top sees hold at these outputs that
-# much too well, and the integration notes ask it for this margin there. A wider spread fails the check.
-set early_allowance 30.0
+# An early clock-to-output above the block's would pass a receiver's hold check at the top that the block fails,
+# so the early view may lie below the block's figure by the tolerance but above it only by the rounding of the
+# written tables.
+set early_above 0.01
 
 proc stop {message} {
   puts "FAIL $message"
@@ -308,6 +307,9 @@ set rows [dict create]
 set port_file [open $out/ports_$corner.tsv w]
 puts $port_file [join {port direction figure views_ps block_ps difference_ps} \t]
 set mismatches {}
+set early_lowest 1e9
+set early_highest -1e9
+set early_highest_at ""
 foreach name [lsort -dictionary [dict keys $view_ports]] {
   lassign [dict get $view_ports $name] direction view_first view_second
   if {![dict exists $block_ports $name]} {
@@ -329,8 +331,19 @@ foreach name [lsort -dictionary [dict keys $view_ports]] {
     }
     set difference [expr {$view - $block}]
     puts $port_file [join [list $name $direction $label [format %.2f $view] [format %.2f $block] [format %.2f $difference]] \t]
-    set limit [expr {$label eq "clock-to-output-early" ? $early_allowance : $tolerance}]
-    if {abs($difference) > $limit} {
+    if {$label eq "clock-to-output-early"} {
+      if {$difference > $early_above} {
+        lappend mismatches [format "%s %s: views %.2f ps, block %.2f ps, difference %+.2f ps, above the block" \
+          $label $name $view $block $difference]
+      } elseif {$difference < -$tolerance} {
+        lappend mismatches [format "%s %s: views %.1f ps, block %.1f ps, difference %+.1f ps" $label $name $view $block $difference]
+      }
+      set early_lowest [expr {min($early_lowest, $difference)}]
+      if {$difference > $early_highest} {
+        set early_highest $difference
+        set early_highest_at $name
+      }
+    } elseif {abs($difference) > $tolerance} {
       lappend mismatches [format "%s %s: views %.1f ps, block %.1f ps, difference %+.1f ps" $label $name $view $block $difference]
     }
     if {![dict exists $rows $key]} {
@@ -373,6 +386,11 @@ foreach clock {clk reg_clk} {
     }
   }
 }
+if {$early_highest_at eq ""} {
+  lappend mismatches "no output has an early clock-to-output on both sides"
+} else {
+  puts [format "Early clock-to-output, views less block: %+.2f to %+.2f ps, highest at %s" $early_lowest $early_highest $early_highest_at]
+}
 puts "Per-port figures in $out/ports_$corner.tsv; ports without a figure on either side: [expr {[info exists counts] ? [tcl::mathop::+ {*}[dict values $counts]] : 0}]"
 puts ""
 
@@ -380,7 +398,7 @@ set file [open $out/mismatches_$corner.txt w]
 puts -nonewline $file [join $mismatches \n]
 close $file
 verdict "port timing $corner" [expr {![llength $mismatches]}] \
-  "[llength $mismatches] figures differ by more than $tolerance ps ($early_allowance ps for the early clock-to-output) or exist on one side only"
+  "[llength $mismatches] figures differ by more than $tolerance ps, lie above the block (early clock-to-output) or exist on one side only"
 foreach line [lrange $mismatches 0 19] {
   puts "FAIL   $line"
 }
