@@ -140,18 +140,19 @@ foreach sample $samples {
 # A straight line between two table points can read above the block where the delay bends with the load, most
 # above 45 fF, by up to 6 ps at FF. Each timed load is therefore first lowered by the bend around it, how far it
 # or a neighbour lies below the line between its own two neighbours, which bounds what a bend between two timed
-# loads can hide. The timer's figures also scatter by about 0.02 ps about a smooth curve, so every load is lowered
-# by at least 0.05 ps. The table points are then lowered, from the lightest load up, until the line from the
-# point before lies at or below every lowered load between them.
+# loads can hide. The timer's figure also dips at single loads, by up to 0.46 ps at SS below the line through the
+# loads beside it in run 14, so every load is lowered by at least 0.5 ps. The table points are then lowered,
+# from the lightest load up, until the line from the point before lies at or below every lowered load between
+# them.
 proc early_table {values loads} {
   set timed [dict values $values]
   set positions [dict values $loads]
   set count [llength $timed]
-  set bends [lrepeat $count 0.05]
+  set bends [lrepeat $count 0.5]
   for {set k 1} {$k < $count - 1} {incr k} {
     lassign [lrange $positions $k-1 $k+1] left middle right
     set line [expr {([lindex $timed $k-1] * ($right - $middle) + [lindex $timed $k+1] * ($middle - $left)) / ($right - $left)}]
-    lset bends $k [expr {max(0.05, $line - [lindex $timed $k])}]
+    lset bends $k [expr {max(0.5, $line - [lindex $timed $k])}]
   }
   set targets {}
   for {set k 0} {$k < $count} {incr k} {
