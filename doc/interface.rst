@@ -825,9 +825,52 @@ Timing views
 
 The Liberty views are written at SS and at FF, each in a session with that corner alone, from the routed
 database with its SPEF and the functional constraints. They cover ``func`` only: ``scan_en`` and
-``scan_mode`` are held at 0 there and have no arcs. ``make check-views`` reads the abstract LEF and each
-Liberty back through a top wrapper, times the block's ports through them, and compares the figures with the
-routed block's own timing of the same ports under the same top constraints (section Timing views read back).
+``scan_mode`` are held at 0 there and have no arcs. Each corner has a late view for setup and an early view for
+hold. Read the early view of a corner as the min library and the late view as the max library of that corner
+(``read_liberty -min`` and ``read_liberty -max`` in OpenSTA, one pair for each corner).
+
+.. list-table:: Liberty views
+   :header-rows: 1
+   :widths: 24 10 16 50
+
+   * - File
+     - Corner
+     - Read as
+     - Output arcs
+   * - ``gsu_slow_late.lib``
+     - SS
+     - max library
+     - latest clock-to-output and slowest transition
+   * - ``gsu_slow_early.lib``
+     - SS
+     - min library
+     - earliest clock-to-output and fastest transition, at or below the block's
+   * - ``gsu_fast_late.lib``
+     - FF
+     - max library
+     - latest clock-to-output and slowest transition
+   * - ``gsu_fast_early.lib``
+     - FF
+     - min library
+     - earliest clock-to-output and fastest transition, at or below the block's
+
+The two views of a corner carry the same input setup and hold arcs and the same clock insertion, and differ only
+in their output tables. Neither serves alone: the late view reads every output too late for a hold check at its
+receiver, and the early view reads it too early for setup.
+
+``write_timing_model`` has no early mode and writes one clock-to-output arc per output, from its latest path.
+The views stage therefore times every output again on the routed block at each load of its tables, with the
+load on the pin, and writes the latest arrival and transition into the late view and the earliest into the
+early view. The early tables are fitted below the block. Each output is also timed at three loads between every
+two table points, and each timed figure is lowered by the bend of the curve around it and by at least 0.5 ps,
+because the timer's own figure dips at single loads by up to 0.46 ps. Each table point is then lowered until the
+line from the point before lies at or below those figures. The delay bends most at high loads, so the early
+delay tables lie up to 19 ps below the block's earliest figure at their last point (91 fF of external load), and
+much less at the loads of the read-back (section Timing views read back).
+
+``make check-views`` reads the abstract LEF and both views of each corner back through a top wrapper, times the
+block's ports through them, and compares the figures with the routed block's own timing of the same ports under
+the same top constraints (section Timing views read back).
 
 Every port budget counts from the mean clock arrival at the block's registers, so the top must clock the
 tensor cores' and the channel controller's port registers at that arrival, or take the difference out of the
@@ -936,15 +979,29 @@ the routed block's own, measured over its register clock pins with an ideal cloc
 Timing views read back
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``make check-views`` passes on run 14's views at both corners. The inputs' setup and hold requirements, the
-clock insertion and the late clock-to-output of every output agree with the block within 0.5 ps, since the
-views are written without the port drivers and loads, and each output's load tables are timed on the routed
-block at each load point. Their output transition tables therefore give the slew at the pin, wire included.
+``make check-views`` passes on views written at 73b8cca from run 14's database, at both corners. The inputs'
+setup and hold requirements, the clock insertion and the late clock-to-output of every output agree with the
+block within 0.5 ps, since the views are written without the port drivers and loads, and each output's load
+tables are timed on the routed block at each load point. Their output transition tables therefore give the
+slew at the pin, wire included.
 
-``write_timing_model`` writes one clock-to-output arc per output, from the late path, and the top reads it for
-hold as well. In run 14 the block's earliest clock-to-output is up to 28.9 ps (SS) and 15.6 ps (FF) below the views'
-figure, most on ``chn_cmd_tag[3]``. Check hold at the receivers of the block's outputs with that margin, or
-time flat with the netlist and SPEF.
+The early clock-to-output of every output lies below the block's earliest, and the check fails on any output
+whose early view lies above the block's by more than 0.01 ps. The table compares the early views with run 14's
+views, which had one view per corner with the late arc only.
+
+.. list-table:: Early clock-to-output, views less block, over every output
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Corner
+     - One view per corner (run 14)
+     - Early view
+   * - SS
+     - +7.0 to +28.9 ps, highest at ``chn_cmd_tag[3]``
+     - -1.6 to -0.3 ps, highest at ``core_rsp_tag[14]``
+   * - FF
+     - +3.6 to +15.6 ps, highest at ``chn_cmd_tag[3]``
+     - -0.9 to -0.5 ps, highest at ``chn_wdata[39]``
 
 The reset pins' setup arcs include the clock insertion delay, so they can't express the block's latency-free
 bound on ``rst_n`` and ``reg_rst_n``. The views carry no hold arc on them, as the block's constraints have none.
@@ -1021,9 +1078,13 @@ What was not checked
 * Every timing figure through an SRAM rests on the kit's typical-only SRAM models, used at SS and FF with a
   10% derate, and the drop figures on estimated macro power, so both are estimates. The port figures in
   section Timing views pass through no SRAM, since every port is registered.
-* The views were compared with the block at zero external delay, without derates or clock uncertainty. Flat
-  timing of a top with this block was not run.
+* The views were compared with the block at zero external delay, without derates or clock uncertainty, and
+  at the read-back's loads only (18 fF on the core outputs, 4 fF on the channel outputs and 10 fF on the
+  others). Flat timing of a top with this block was not run.
+* Between two loads timed by the views stage, the early tables rest on the bend measured at the timed loads
+  around them and are not proven to lie below the block.
 * The LEF check compares pin names, count, directions, supply pins and size with the netlist and the die. Pin
   positions in the LEF were not compared with the database.
 * Static drop was measured at the workload's power only. Current density was not judged.
-* The B stepping's views were written and read back the same way (runs 12 and 13b), and pass at both corners.
+* The B stepping's views were written and read back the same way at 73b8cca, from run 14's B database, and
+  pass at both corners with the same early ranges as the A stepping's.

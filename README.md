@@ -67,7 +67,7 @@ side at 7 threads each, with every figure equal to run 14's record. They had pas
 | XOR below M1 against the A stepping (own check, B only) | no difference | | 18 layers equal |
 | Scan chains (own checks) | 24 chains of at most 700, shift through every chain | 24 chains of at most 491; shift passes on the final netlist | shift passes on the final netlist |
 | Four-state reset simulation (own check) | no control output unknown | pass | pass on the B RTL |
-| View read-back (own check) | port timing within 5 ps, early output within 30 ps | pass; early outputs within 28.9 ps at SS | pass; early outputs within 28.9 ps at SS |
+| View read-back (own check) | port timing within 5 ps, early clock-to-output never above the block's | pass on the views of 73b8cca; early outputs 0.3 to 1.6 ps below the block's at SS, 0.5 to 0.9 ps at FF | pass on the views of 73b8cca; the same early ranges |
 | Protocol and pipeline models | pass | pass | pass (`make model`, 6 runs of both steppings) |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
@@ -95,11 +95,11 @@ Verilog, KLayout, GNU patch and, for `make model` only, Debian's `rumur`.
 | `make bench`, `make mutants`, `make coverage` | Single sign-off checks on the RTL. |
 | `make synth` | ORFS synthesis to `build/gsu/1_synth.v`. |
 | `make floorplan`, `make place`, `make stitch`, `make cts`, `make route`, `make eco`, `make final`, `make gds` | The own Tcl stages in `flow/stages/`, each saving a database in `build/gsu/`; a stage reruns only when the content of its inputs changes. `make eco` first runs a repair stage on the extracted wires of the route, which splits wide nets near the slew limit and pads short hold paths with new buffers, then routes the design again. The ECO itself swaps thresholds without moving a wire, and the stage after it slows the scan enable tree's short branches in `shift`. Routing and the ECO run on 8 threads, the other stages on 4. |
-| `make views` | The A stepping's hand-off views in `build/gsu/views/`: Liberty models at SS and FF (one corner a session, without the SDC's port drivers and loads, each output's load tables timed on the routed block), the abstract LEF, the SDC of each mode, and copies of the GDS, netlist and SPEF. `make views-b` writes the same for the B stepping in `build/gsu_b/views/`. |
+| `make views` | The A stepping's hand-off views in `build/gsu/views/`: an early and a late Liberty model at SS and at FF (`gsu_slow_early.lib`, `gsu_slow_late.lib`, `gsu_fast_early.lib`, `gsu_fast_late.lib`, one corner a session, without the SDC's port drivers and loads), the abstract LEF, the SDC of each mode, and copies of the GDS, netlist and SPEF. Each output's load tables are timed on the routed block, on its latest paths for the late model and its earliest paths for the early one, which is fitted at or below the block. The top reads the early model of each corner as its min library and the late one as its max library. A corner takes about 12 minutes at 2 threads. `make views-b` writes the same for the B stepping in `build/gsu_b/views/`. |
 | `make gsu_b_sources`, `make gsu_b_synth` | The B stepping's RTL and bench: `eco/rtl.patch` and `eco/tb.patch` applied to copies in `build/gsu_b/`, and their synthesis with the A settings. |
 | `make respin` | The B stepping's metal-only ECO (`flow/stages/7_eco_b.tcl`): spare cells rewired on the final A database, only the touched nets routed with every other wire held, the result checked around them by the router's own checker (a held net in a violation is routed again), written to `build/gsu_b/` with its GDS. |
 | `make check-eco-gates`, `make check-xor`, `make check-frozen-except` | Spare gates per change (at most 30, with the used-spare table and picture in `runs/used_spares.*`), the XOR of both steppings' GDS below M1, and the comparison of the `[frozen]` except list in `signoff/gsu_b.toml` with the respin's touched nets (`make frozen-except` writes it); each has a `-bad` case that must fail. |
-| `make check-views` | Reads the abstract LEF and each Liberty back through a top wrapper and compares the port timing with the routed block's (`VIEWS_DIR=` names the stepping's views). |
+| `make check-views` | Reads the abstract LEF and each corner's early and late Liberty (as min and max library) back through a top wrapper and compares the port timing with the routed block's (`VIEWS_DIR=` names the stepping's views). It fails where an output's early clock-to-output lies above the block's. `make check-views-bad` must see it fail on a setup arc and on an early output arc, each shifted in a copy of a view. |
 | `make check-floorplan` | Holds the stitched design to the floorplan, scan and spare targets. |
 | `make check-reset`, `make check-scan` | The four-state reset simulation of the RTL (Icarus) and the scan shift simulation through every chain (Icarus with the kit's cell models). `make check-reset-b` runs the reset simulation on the B stepping's patched RTL. |
 | `make clock-report` | Skew, insertion delay and SRAM clock offsets at SS and FF (`CLOCK_DB=` names the database). |
@@ -145,8 +145,7 @@ views in each `views/` folder.
 - Hold buffers: 7,928 from repair after the tree, most of them at input ports whose minimum input delay is 0 after the
   mean clock arrival; a minimum budget agreed with the neighbours would remove most of them
   (run 08's record, section Clock tree).
-- The Liberty views carry one clock-to-output arc per output, from the late path, so their early
-  figure lies up to 28.9 ps above the block's at SS (run 14). The integration notes give the margin the top must
-  keep at the block's outputs.
+- The early and late Liberty views were written at 73b8cca by `make views` and `make views-b` on copies of
+  run 14's final databases, and no `make signoff` has run with them yet.
 - The hand-off views were read back by OpenROAD and OpenSTA through a top wrapper; no other tool
   read them.
