@@ -64,9 +64,11 @@ check-reset-b-bad: gsu_b_sources
 	RESET_RTL=$(GSU_B_RESULTS)/rtl RESET_NAME=gsu_b bash tests/reset/run.sh --case tests/cases/reset_enable_without_reset.sed
 
 # Scan shift through every chain of the stitched netlist, and its failing case
+# The clock tree stage reorders the chains, so netlists from it on take its chain file
 SCAN_NETLIST ?= $(PLACE_RESULTS)/3_5_stitch.v
+SCAN_CHAINS ?= $(PLACE_RESULTS)/scan_chains.txt
 check-scan: 3_5_stitch
-	bash tests/scan/run.sh $(SCAN_NETLIST) $(PLACE_RESULTS)/scan_chains.txt
+	bash tests/scan/run.sh $(SCAN_NETLIST) $(SCAN_CHAINS)
 
 check-scan-bad: 3_5_stitch
 	bash tests/scan/run.sh --case tests/cases/scan_swap_si.py $(SCAN_NETLIST) $(PLACE_RESULTS)/scan_chains.txt
@@ -129,8 +131,9 @@ release-run-b:
 
 # Hand-off views of the B stepping, written as the A stepping's are
 VIEWS_B = $(RESPIN_RESULTS)/views
-$(VIEWS_B)/gsu_%.lib: $(RESPIN_RESULTS)/6_final.odb $(PLACE_STAGE_DIR)/6_views.tcl $(FINISH_COMMON)
+$(VIEWS_B)/gsu_%_early.lib $(VIEWS_B)/gsu_%_late.lib: $(RESPIN_RESULTS)/6_final.odb $(PLACE_STAGE_DIR)/6_views.tcl $(FINISH_COMMON)
 	@mkdir -p $(VIEWS_B) $(RESPIN_LOGS)
+	@rm -f $(VIEWS_B)/gsu_$*.lib
 	@PLACE_RESULTS=$(RESPIN_RESULTS) VIEW_CORNER=$* $(OPENROAD) -no_init -exit $(PLACE_STAGE_DIR)/6_views.tcl \
 	  > $(RESPIN_LOGS)/6_views_$*.log 2>&1 || { tail -n 30 $(RESPIN_LOGS)/6_views_$*.log; echo "B views at $*: FAILED"; exit 1; }
 	@echo "B views at $*: done"
@@ -140,7 +143,7 @@ $(VIEWS_B)/gsu_shift.sdc: $(RESPIN_RESULTS)/6_final.odb $(PLACE_STAGE_DIR)/6_vie
 	@PLACE_RESULTS=$(RESPIN_RESULTS) VIEW_CORNER=shift $(OPENROAD) -no_init -exit $(PLACE_STAGE_DIR)/6_views.tcl \
 	  > $(RESPIN_LOGS)/6_views_shift.log 2>&1 || { tail -n 30 $(RESPIN_LOGS)/6_views_shift.log; echo "B shift constraints: FAILED"; exit 1; }
 
-views-b: $(VIEWS_B)/gsu_slow.lib $(VIEWS_B)/gsu_fast.lib $(VIEWS_B)/gsu_shift.sdc $(RESPIN_RESULTS)/6_final.gds
+views-b: $(addprefix $(VIEWS_B)/,$(VIEW_LIBERTIES)) $(VIEWS_B)/gsu_shift.sdc $(RESPIN_RESULTS)/6_final.gds
 	cp $(RESPIN_RESULTS)/6_final.gds $(RESPIN_RESULTS)/6_final_logic.v $(RESPIN_RESULTS)/6_final.spef $(VIEWS_B)/
 	@ls $(VIEWS_B)
 
@@ -149,7 +152,7 @@ own-checks: $(PLACE_RESULTS)/6_final.odb
 	CHECK_FLOORPLAN_DB=$(PLACE_RESULTS)/6_final.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl || status=1; \
 	GSU_SPEF_SLOW=$(PLACE_RESULTS)/6_final.spef GSU_SPEF_FAST=$(PLACE_RESULTS)/6_final.spef $(MAKE) clock-report || status=1; \
 	$(MAKE) clock-report-bad || status=1; \
-	$(MAKE) check-scan SCAN_NETLIST=$(PLACE_RESULTS)/6_final.v || status=1; \
+	$(MAKE) check-scan SCAN_NETLIST=$(PLACE_RESULTS)/6_final.v SCAN_CHAINS=$(PLACE_RESULTS)/scan_chains_cts.txt || status=1; \
 	$(MAKE) check-reset check-reset-bad || status=1; \
 	$(MAKE) check-views check-views-bad || status=1; \
 	exit $$status
@@ -161,7 +164,7 @@ own-checks-b: $(RESPIN_RESULTS)/6_final.odb
 	$(MAKE) respin-checks || status=1; \
 	CLOCK_DB=$(RESPIN_RESULTS)/6_final.odb GSU_SPEF_SLOW=$(RESPIN_RESULTS)/6_final.spef \
 	  GSU_SPEF_FAST=$(RESPIN_RESULTS)/6_final.spef $(MAKE) clock-report || status=1; \
-	$(MAKE) check-scan SCAN_NETLIST=$(RESPIN_RESULTS)/6_final.v || status=1; \
+	$(MAKE) check-scan SCAN_NETLIST=$(RESPIN_RESULTS)/6_final.v SCAN_CHAINS=$(PLACE_RESULTS)/scan_chains_cts.txt || status=1; \
 	$(MAKE) check-reset-b check-reset-b-bad || status=1; \
 	$(MAKE) check-views VIEWS_DIR=$(VIEWS_B) || status=1; \
 	exit $$status

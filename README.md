@@ -14,7 +14,15 @@ violation with a clock wire and wrote the database anyway, and the layout came o
 check lays keep-outs and fails the respin on any violation left, and scan stitching frees cells in the same
 order in every run. Its run, run 15, built both steppings in a fresh clone from one commit's stage inputs and
 ended in SIGNOFF PASS at `gsu` and `gsu_b` with every own check passing. `make release` has not run on its
-databases yet, so 1.0.1 is not declared (record `runs/15_release_1_0_1.rst`).
+databases yet, so 1.0.1 is not declared (record `runs/15_release_1_0_1.rst`). Run 15's databases come from
+commit 84860b1, whose stage inputs equal daeaac9's, and `make release` is to run at that commit.
+
+Main's flow after 84860b1 is being reworked for release 1.1, and no full run has used it yet. It builds the
+clock tree and the gate copies in SLVT, gives no leaf buffer to the tree builder's dummy loads, reorders the
+scan chains by clock group after the tree, lets hold repair use the kit's hold buffers, and writes an early and
+a late Liberty view per corner. At the repair stage after the tree these cut the latest group's own arrival
+from 370 to 312 ps at SS, the delay cells from 2,222 to 1,271 and the hold cells from 7,927 to 2,150 (record
+`runs/16_hold_and_clock_trials.rst`); the figures in the table below are run 15's, from the 1.0.1 flow.
 
 <img src="runs/15_release_1_0_1.png" width="360" alt="Routed layout of run 15, A stepping, with the macros and port groups named">
 
@@ -96,11 +104,11 @@ Verilog, KLayout, GNU patch and, for `make model` only, Debian's `rumur`.
 | `make bench`, `make mutants`, `make coverage` | Single sign-off checks on the RTL. |
 | `make synth` | ORFS synthesis to `build/gsu/1_synth.v`. |
 | `make floorplan`, `make place`, `make stitch`, `make cts`, `make route`, `make eco`, `make final`, `make gds` | The own Tcl stages in `flow/stages/`, each saving a database in `build/gsu/`; a stage reruns only when the content of its inputs changes. `make eco` first runs a repair stage on the extracted wires of the route, which splits wide nets near the slew limit and pads short hold paths with new buffers, then routes the design again. The ECO itself swaps thresholds without moving a wire, and the stage after it slows the scan enable tree's short branches in `shift`. Routing and the ECO run on 12 threads, the respin on 8, the other stages on 4. |
-| `make views` | The A stepping's hand-off views in `build/gsu/views/`: Liberty models at SS and FF (one corner a session, without the SDC's port drivers and loads, each output's load tables timed on the routed block), the abstract LEF, the SDC of each mode, and copies of the GDS, netlist and SPEF. `make views-b` writes the same for the B stepping in `build/gsu_b/views/`. |
+| `make views` | The A stepping's hand-off views in `build/gsu/views/`: an early and a late Liberty model at SS and at FF (`gsu_slow_early.lib`, `gsu_slow_late.lib`, `gsu_fast_early.lib`, `gsu_fast_late.lib`, one corner a session, without the SDC's port drivers and loads), the abstract LEF, the SDC of each mode, and copies of the GDS, netlist and SPEF. Each output's load tables are timed on the routed block, on its latest paths for the late model and its earliest paths for the early one, which is fitted at or below the block. The top reads the early model of each corner as its min library and the late one as its max library. A corner takes about 12 minutes at 2 threads. `make views-b` writes the same for the B stepping in `build/gsu_b/views/`. |
 | `make gsu_b_sources`, `make gsu_b_synth` | The B stepping's RTL and bench: `eco/rtl.patch` and `eco/tb.patch` applied to copies in `build/gsu_b/`, and their synthesis with the A settings. |
 | `make respin` | The B stepping's metal-only ECO (`flow/stages/7_eco_b.tcl`): spare cells rewired on the final A database, only the touched nets routed with every other wire held, the result checked around them by the router's own checker (a held signal net in a violation is routed again, any other violation gets a keep-out for the next round), written to `build/gsu_b/` with its GDS. It fails when a violation at a touched net is left after 8 rounds; `make respin-route-bad` shows that on a stray wire over a clock wire. |
 | `make check-eco-gates`, `make check-xor`, `make check-frozen-except` | Spare gates per change (at most 30, with the used-spare table and picture in `runs/used_spares.*`), the XOR of both steppings' GDS below M1, and the comparison of the `[frozen]` except list in `signoff/gsu_b.toml` with the respin's touched nets (`make frozen-except` writes it); each has a `-bad` case that must fail. |
-| `make check-views` | Reads the abstract LEF and each Liberty back through a top wrapper and compares the port timing with the routed block's (`VIEWS_DIR=` names the stepping's views). |
+| `make check-views` | Reads the abstract LEF and each corner's early and late Liberty (as min and max library) back through a top wrapper and compares the port timing with the routed block's (`VIEWS_DIR=` names the stepping's views). It fails where an output's early clock-to-output lies above the block's. `make check-views-bad` must see it fail on a setup arc and on an early output arc, each shifted in a copy of a view. |
 | `make check-floorplan` | Holds the stitched design to the floorplan, scan and spare targets. |
 | `make check-reset`, `make check-scan` | The four-state reset simulation of the RTL (Icarus) and the scan shift simulation through every chain (Icarus with the kit's cell models). `make check-reset-b` runs the reset simulation on the B stepping's patched RTL. |
 | `make clock-report` | Skew, insertion delay and SRAM clock offsets at SS and FF (`CLOCK_DB=` names the database). |
@@ -145,9 +153,12 @@ views in each `views/` folder.
   acted on; sign-off's whole-design routing check judges them.
 - Hold buffers: 7,927 from repair after the tree, most at scan inputs and at input ports whose minimum input
   delay is 0 after the mean clock arrival (record Hold and clock padding).
-- The Liberty views carry one clock-to-output arc per output, from the late path, so their early
-  figure lies up to 28.8 ps above the block's at SS (run 15). The integration notes give the margin the top must
-  keep at the block's outputs.
+- Run 15's Liberty views carry one clock-to-output arc per output, from the late path, so their early
+  figure lies up to 28.8 ps above the block's at SS. Main's flow now writes an early and a late view per
+  corner, whose early figure lies 0.3 to 1.6 ps below the block's at SS on run 14's layout (written by `make
+  views` on copies of run 14's databases, not yet by a `make signoff`); the integration notes describe those.
+- The 1.1 flow's trials ran to the repair stage after the tree only: no trial was routed, so the hold
+  buffers' pin access and DRC, the power and the placed cell count of the 1.1 flow are not known yet.
 - The clock-pin slew at TT is 57.2 ps on run 15, against a limit of 60 ps.
 - The hand-off views were read back by OpenROAD and OpenSTA through a top wrapper; no other tool
   read them.
