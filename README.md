@@ -14,8 +14,8 @@ violation with a clock wire and wrote the database anyway, and the layout came o
 check lays keep-outs and fails the respin on any violation left, and scan stitching frees cells in the same
 order in every run. Its run, run 15, built both steppings in a fresh clone from one commit's stage inputs and
 ended in SIGNOFF PASS at `gsu` and `gsu_b` with every own check passing. `make release` has not run on its
-databases yet, so 1.0.1 is not declared (record `runs/15_release_1_0_1.rst`). Run 15's databases come from
-commit 84860b1, whose stage inputs equal daeaac9's, and `make release` is to run at that commit.
+databases yet, so 1.0.1 is not declared (record `runs/15_release_1_0_1.rst`). Commit 84860b1 records run 15
+with daeaac9's stage inputs, and `make release` is to run at that commit on run 15's databases.
 
 Main's flow after 84860b1 is being reworked for release 1.1, and no full run has used it yet. It builds the
 clock tree and the gate copies in SLVT, gives no leaf buffer to the tree builder's dummy loads, reorders the
