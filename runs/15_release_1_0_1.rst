@@ -212,13 +212,29 @@ View read-back                         pass at SS and FF; early clock-to-output
                                        up to 28.8 ps above the block's at SS
 =====================================  ===========================================
 
+Release bars
+------------
+
+``make release`` ran in the same clone, checked out at 84860b1 (whose stage inputs equal daeaac9's), on run
+15's databases, with 7 threads for each stepping side by side, from 23:31 to 01:01 (90 minutes). Both sign-off
+runs with ``--release`` passed, so nothing was open under the release bars::
+
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS gsu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 118 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS gsu_b: 31 passed; not applicable: antenna, rebuilt, levels
+
+Release 1.0.1 is declared at commit 84860b1 on these databases.
+
 Not checked or not met
 ----------------------
 
 - Run 15 is not one invocation of ``make signoff``: the first lost its B side to the missing rule and its
   router to the memory of a trial beside it, and the third, at daeaac9, built the rest (section How run 15
   ran). No stage input changed, and no database was built twice.
-- ``make release`` has not run on run 15's databases yet, so release 1.0.1 is not declared.
 - The keep-outs did not come into play in run 15: its respin's violations all named held signal nets. They
   were seen only in ``make respin-route-bad`` and in one routing session with a keep-out. The rounds still
   did not fall steadily (1, 5, 4, 0).

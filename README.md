@@ -7,15 +7,16 @@ returned to their lanes in request order. It is a hard macro in ASAP7 at 1.06 GH
 14 SRAM macros, closed with spare cells as the A stepping (level `gsu`) and respun in
 metal only as the B stepping (level `gsu_b`).
 
-The last declared release is **1.0** (commit 1b22641), signed off on run 14's databases. One `make signoff`
-in a fresh clone of it did not rebuild a signed-off B stepping: the respin's route check stopped on a
-violation with a clock wire and wrote the database anyway, and the layout came out different in each clean run
-(run 14's record, section Correction). Release 1.0.1 keeps the design and changes only the flow: the route
-check lays keep-outs and fails the respin on any violation left, and scan stitching frees cells in the same
-order in every run. Its run, run 15, built both steppings in a fresh clone from one commit's stage inputs and
-ended in SIGNOFF PASS at `gsu` and `gsu_b` with every own check passing. `make release` has not run on its
-databases yet, so 1.0.1 is not declared (record `runs/15_release_1_0_1.rst`). Commit 84860b1 records run 15
-with daeaac9's stage inputs, and `make release` is to run at that commit on run 15's databases.
+The last declared release is **1.0.1** (commit 84860b1), signed off on run 15's databases; release 1.0
+(commit 1b22641, run 14) came before it. One `make signoff` in a fresh clone of 1.0 did not rebuild a
+signed-off B stepping: the respin's route check stopped on a violation with a clock wire and wrote the
+database anyway, and the layout came out different in each clean run (run 14's record, section Correction).
+Release 1.0.1 keeps the design and changes only the flow: the route check lays keep-outs and fails the respin
+on any violation left, and scan stitching frees cells in the same order in every run. Its run, run 15, built
+both steppings in a fresh clone from one commit's stage inputs and ended in SIGNOFF PASS at `gsu` and `gsu_b`
+with every own check passing, and `make release` at 84860b1 on run 15's databases then passed the release bars
+of both steppings: `gsu` SIGNOFF PASS with 29 checks, `gsu_b` SIGNOFF PASS with 31 (record
+`runs/15_release_1_0_1.rst`, section Release bars). Commit 84860b1 records run 15 with daeaac9's stage inputs.
 
 Main's flow after 84860b1 is being reworked for release 1.1, and no full run has used it yet. It builds the
 clock tree and the gate copies in SLVT, gives no leaf buffer to the tree builder's dummy loads, reorders the
@@ -141,8 +142,6 @@ views in each `views/` folder.
 
 `signoff/pending` is empty: run 15 missed no target. What is left, or was not run:
 
-- `make release` has not run on run 15's databases, so release 1.0.1 is not declared and release 1.0 is the
-  last declared release.
 - Run 15 is not one invocation of `make signoff`: its stages through global routing ran at 9ede700, the rest
   at daeaac9 in the same clone, with the same stage inputs (record, section How run 15 ran).
 - A second clone of the same commit repeated every database from the floorplan to the shift repair. The
