@@ -352,6 +352,60 @@ clock_tree_synthesis \
   -distance_between_buffers 80
 estimate_parasitics -placement
 
+# Split the crowded branches of the tree
+# The tree builder hangs each cluster's leaf buffer on the nearest of the 16 buffers at the tree's fourth level,
+# so a dense region gives one of them up to 20 leaf buffers over 85 um. On run 17 that branch's net was the
+# slowest of its level (its buffer's output 197 ps at SS against 168 to 179 ps with 7 to 12 loads), its leaf
+# buffers were slow even where their own loads lay within 4 um, and its groups set the latest clock pin, up to
+# which every other group is padded. A branch net with more than branch_limit leaf buffers is cut by location
+# into parts of at most branch_limit, and each part after the first gets a copy of the branch buffer on the same
+# input net, beside it, so that the input net keeps its length and only the output nets are shortened. (A trial
+# that moved each buffer to its part's centroid lengthened the input nets by up to 88 ps.) The detailed placement
+# below legalizes the copies.
+set branch_limit 10
+set branch_index 0
+foreach inst [$block getInsts] {
+  if {![regexp {^clkbuf_\d+_\d+__f_} [$inst getName]]} {
+    continue
+  }
+  set out_net [[$inst findITerm Y] getNet]
+  set points {}
+  foreach term [$out_net getITerms] {
+    if {[$term isOutputSignal]} {
+      continue
+    }
+    lassign [[$term getInst] getLocation] x y
+    lappend points [list $term $x $y]
+  }
+  if {[llength $points] <= $branch_limit} {
+    continue
+  }
+  set parts [split_by_location $points $branch_limit 1e12]
+  set in_net [[$inst findITerm A] getNet]
+  lassign [$inst getLocation] tap_x tap_y
+  foreach part [lrange $parts 1 end] {
+    set copy [odb::dbInst_create $block [$inst getMaster] clkbuf_branch_$branch_index]
+    set net [odb::dbNet_create $block clknet_branch_$branch_index]
+    $net setSigType CLOCK
+    set rule [$out_net getNonDefaultRule]
+    if {$rule != "NULL"} {
+      $net setNonDefaultRule $rule
+    }
+    [$copy findITerm A] connect $in_net
+    [$copy findITerm Y] connect $net
+    foreach point $part {
+      [lindex $point 0] disconnect
+      [lindex $point 0] connect $net
+    }
+    $copy setLocation $tap_x $tap_y
+    $copy setPlacementStatus PLACED
+    incr branch_index
+  }
+  puts [format "branch %s: %d leaf buffers in %d parts" [$inst getName] [llength $points] [llength $parts]]
+}
+puts "branch buffers added: $branch_index"
+estimate_parasitics -placement
+
 # Leaf buffers of a tree, those driving register clock pins, reached without passing a clock gate
 proc leaf_buffers {net} {
   set leaves {}

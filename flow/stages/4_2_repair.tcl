@@ -17,9 +17,9 @@ estimate_parasitics -placement
 # Repair setup at the slow corner, then hold at the fast corner
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent {*}$setup_repair_options
 report_corner_summary "after setup repair"
-set buffers_before [count_masters *BUF*]
+set buffers_before [expr {[count_masters *BUF*] + [count_masters HB*]}]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-puts "hold buffers added: [expr {[count_masters *BUF*] - $buffers_before}]"
+puts "hold buffers added: [expr {[count_masters *BUF*] + [count_masters HB*] - $buffers_before}]"
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -32,9 +32,9 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
 report_corner_summary "shift after scan enable repair"
 
 # Repair hold on the chains and the capture paths that shift opens
-set buffers_before [count_masters *BUF*]
+set buffers_before [expr {[count_masters *BUF*] + [count_masters HB*]}]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-puts "hold buffers added: [expr {[count_masters *BUF*] - $buffers_before}]"
+puts "hold buffers added: [expr {[count_masters *BUF*] + [count_masters HB*] - $buffers_before}]"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -43,5 +43,5 @@ report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format
 report_checks -path_delay max -digits 1
 puts "max slew violations: [sta::max_slew_violation_count]"
 puts "max capacitance violations: [sta::max_capacitance_violation_count]"
-puts "hold buffers and delay cells: [count_masters *BUF*]"
+puts "buffers (BUF and HB masters, the clock tree included): [expr {[count_masters *BUF*] + [count_masters HB*]}]"
 puts [format "utilization over the L: %.1f%%" [expr {100.0 * [l_utilization]}]]
