@@ -28,4 +28,7 @@ that gives the figure.
    14_one_make_signoff, "8a23209 (stages), 5957466 (release)", release bars (B stepping, run 14), 11.8, 0, 7.1, 0, 0, 11300, 57.1%
    15_release_1_0_1, "9ede700 (to global route), daeaac9 (rest)", sign-off (run 15), 11.9, 0, 6.8, 0, 0, 11312, 57.1%
    15_release_1_0_1, "9ede700 (to global route), daeaac9 (rest)", sign-off (B stepping, run 15), 12.7, 0, 6.7, 0, 0, 11312, 57.1%
+   15_release_1_0_1, "84860b1 (release)", release bars (run 15), 11.9, 0, 6.8, 0, 0, 11312, 57.1%
+   15_release_1_0_1, "84860b1 (release)", release bars (B stepping, run 15), 12.7, 0, 6.7, 0, 0, 11312, 57.1%
    16_hold_and_clock_trials, 7ca3762, repair after the tree (trial; SLVT tree, reordered chains), -14.6, -, 4.0, -, -, -, 55.4%
+   17_flow_1_1_first_run, ab2abd5, sign-off (run 17), 12.6, 0, 7.1, 0, 0, 10844, 55.5%

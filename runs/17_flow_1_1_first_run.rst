@@ -1,0 +1,251 @@
+Run 17: the first full run of the 1.1 flow
+==========================================
+
+Runs: run 17 is ``make signoff`` in a fresh clone at commit ab2abd5, with an empty ``build/``, on 15 cores. The
+first invocation (22:19 on 26 December) built synthesis through the repair after the tree and was ended by a
+stop while the shift repair ran. The second, in the same clone at the same commit, ran ``make
+build/gsu/5_1_grt.odb`` from 23:32 and ``make signoff`` from 00:43 on 27 December, after ``make release`` of
+release 1.0.1 had left enough memory for the detailed router; its stages from the shift repair on were built
+once. The B sign-off run ran beside the branch-split trial below and beside the first stages of run 18.
+
+Run 17 is the first attempt at the targets of release 1.1. It is not a release: three of its figures miss
+their 1.1 targets (section Against the 1.1 targets), and ``make release`` was not run on it.
+
+.. image:: 17_flow_1_1_first_run.png
+   :width: 320
+
+Run 17's routed A stepping, drawn by ``make layout-picture`` from its final database.
+
+What the 1.1 flow changes
+-------------------------
+
+Against the 1.0.1 flow (run 15): the clock tree and the gate copies are SLVT (BUFx12 and ICGx5), the split of
+register leaf nets ignores the tree builder's dummy loads, the scan chains are reordered by clock group after
+the tree, hold repair may use the kit's HB1xp67 to HB4xp67, and the views are an early and a late Liberty per
+corner. Record ``runs/16_hold_and_clock_trials.rst`` gives the trials that chose them.
+
+A stepping
+----------
+
+Global routing had no overflow; the router ended with 0 violations after its stubborn-tiles pass, as run 15's
+did. The repair ECO on the routed database added no hold pad::
+
+    global route repaired: slow corner worst setup slack -14.1 ps, worst hold slack 23.2 ps   (run 15: -24.2 ps)
+    after the ECO: slow corner worst setup slack 12.6 ps, worst hold slack 17.9 ps
+    after the ECO: fast corner worst setup slack 152.4 ps, worst hold slack 7.1 ps
+
+``signoff run`` of ``gsu`` (with ``--record``, 7 threads)::
+
+    SIGNOFF PASS gsu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+================================  ==================  ==================
+Figure (sign-off's)               Run 15 (1.0.1)      Run 17
+================================  ==================  ==================
+Setup at SS, ``func``             +11.9 ps            +12.6 ps
+Setup at SS, ``shift``            +1,579 ps           +1,635 ps
+Hold at FF, ``func``, ``shift``   +6.8 ps             +7.1 ps
+Hold at SS                        +10.7 ps            +17.9 ps
+Clock-pin slew at TT              57.2 ps             36.3 ps
+Static drop, worst rail           1.15%               1.34%
+Power on the workload             98.1 mW             97.4 mW
+Clock network power               11.5 mW             11.1 mW
+Leakage power                     1.99 mW             2.02 mW
+Placed cells                      82,971              75,764
+Cell area                         11,312 um2          10,844 um2
+Wire length                       603,693 um          597,476 um
+Routing, DRC, LVS                 clean               clean
+================================  ==================  ==================
+
+Own checks of the A stepping, all passing:
+
+=====================================  ===========================================
+Check                                  Result
+=====================================  ===========================================
+Floorplan and scan                     utilization 55.5% over the L, 24 chains of
+                                       at most 491, spares 3.17% and 18.5 um,
+                                       SLVT 11,023 of 81,060 cells (13.6%)
+Clock report, final SPEF               ``clk`` skew 29.7 ps at SS and 32.4 ps at
+                                       FF, latest clock pin 286.8 ps at SS;
+                                       ``reg_clk`` skew 4.5 ps
+View read-back                         pass at SS and FF, early and late views
+=====================================  ===========================================
+
+The scan shift, the four-state reset simulation and the failing cases are in section B stepping and own
+checks.
+
+Against the 1.1 targets
+-----------------------
+
+========================================  ===========  ============  ===========================
+Figure                                    Target       Run 17        Attempts
+========================================  ===========  ============  ===========================
+Placed cells                              76,000       75,764        met
+Clock network power on the workload       9.5 mW       11.1 mW       missed (attempt 1)
+Power on the workload at TT               96.0 mW      97.4 mW       missed (attempt 1)
+Latest register clock pin at SS           280 ps       286.8 ps      missed (attempt 1)
+Skew at SS and FF                         47 ps        29.7, 32.4    met
+Setup at SS, ``func``                     +10 ps       +12.6 ps      met
+Hold in every mode and corner             +5 ps        +7.1 ps       met
+========================================  ===========  ============  ===========================
+
+The static drop rose from 1.15% to 1.34% of the supply (limit 5%), and leakage from 1.99 to 2.02 mW, so two
+figures of 1.0 got worse; where the drop rose was not traced.
+
+Where the padding went
+----------------------
+
+``scripts/padding_by_origin.tcl`` on run 15 and run 17 (``runs/padding_run15.csv``, ``runs/padding_run17.csv``,
+generated by it):
+
+===============================  =======================  ========  ========
+Kind                             Added by                 Run 15    Run 17
+===============================  =======================  ========  ========
+Buffers                          placement repair            7,350     7,351
+Clock delay cells                clock tree                  2,222     1,271
+Clock tree buffers               clock tree                    457       425
+Hold buffers                     repair after the tree       7,926     2,150
+Hold buffers                     shift repair                  255        65
+Hold buffers                     global route to ECO           391       182
+===============================  =======================  ========  ========
+
+Hold buffers by what their chain connects, all stages:
+
+==================================  ========  ========
+Class                               Run 15    Run 17
+==================================  ========  ========
+Scan inputs (SI)                       4,963       942
+From an input port                     3,127     1,101
+Flop or logic to flop or logic           460       352
+SRAM inputs                               22         2
+==================================  ========  ========
+
+The scan inputs fell with the chains reordered by clock group, and the input ports with the earlier clock: a
+port's minimum input delay is counted from the clock edge at the port, so every picosecond of insertion is a
+picosecond of hold to pad at each input.
+
+Clock power by cell kind
+------------------------
+
+From sign-off's ``power/instances.tsv`` over the instances that its ``power/clocks.log`` puts in the clock
+group (TT, the workload):
+
+===================  ============  ============  ============  ============
+Kind                 Run 15 cells  Run 15 mW     Run 17 cells  Run 17 mW
+===================  ============  ============  ============  ============
+Tree buffers         421           5.42          392           6.22
+Delay cells          2,222         4.09          1,271         2.65
+Gate copies, gates   750           1.48          750           1.68
+SRAM clock buffers   14            0.32          14            0.34
+Other                62            0.16          62            0.19
+===================  ============  ============  ============  ============
+
+The delay cells saved 1.44 mW, but the SLVT tree buffers and gates cost 0.99 mW more, nearly all internal
+power (tree buffers 2.68 to 3.47 mW): SLVT bought the earlier tree with power. Reaching 9.5 mW needs another
+1.6 mW, and the delay cells (2.65 mW) and the tree buffers' internal power (3.47 mW) are where it can come
+from.
+
+Why the latest clock pin is late
+--------------------------------
+
+``scripts/clock_arrival_map.tcl`` on the final database with its SPEF (``runs/clock_map_run17.csv``, generated by
+it) gives the groups' own arrivals from 225.7 to 289.9 ps at SS, median 254.1 ps. The 34 latest groups (280 ps
+and over) are reorder slot gates in the south-west, all below ``clkbuf_4_11__f_clk``, one of the 16 buffers at
+the tree's fourth level. It drives 20 leaf buffers over 85 um, the most of its level; its output arrives at
+197 ps against 168 to 179 ps at the buffers with 7 to 12 leaf buffers, and its leaf buffers take 33 to 55 ps
+more, even those whose own loads lie within 4 um. The next latest branches are ``clkbuf_4_10__f_clk`` (17 leaf
+buffers, 201 ps) and ``clkbuf_4_5__f_clk`` (19). The path to them climbs from the clock port on the south edge
+(x = 37 um) through a repair buffer to the tree's root at the block's centre (101, 93 um), 88 ps, and comes back.
+
+Worst paths
+-----------
+
+``scripts/worst_paths.tcl`` on the final database and SPEF (``runs/worst_paths_run17.csv``, generated by it).
+Skew is the capture clock's arrival less the launch clock's.
+
+Ten worst setup paths at SS in ``func``:
+
+====  ========  ==========================  ===========================  ==========================================
+Rank  Slack     Start (unit)                End (unit)                   What limits it
+====  ========  ==========================  ===========================  ==========================================
+1     +12.6 ps  ``r1_row[108]`` (expand)    slot 20 ``count[1]``         13 cells, 702 ps, XOR2x2 of the row
+                                            (reorder)                    compare at 66.7 ps, and the capture clock
+                                                                         38.4 ps before the launch clock
+2     +12.7 ps  ``press_set[0]`` (match)    entry 2 ``control[23]``      18 cells, 773 ps of match logic (OA211x2
+                                            (match)                      at 83.5 ps), capture clock 27.4 ps early
+3     +13.0 ps  ``r1_row[108]`` (expand)    slot 34 ``count[1]``         as rank 1
+4     +13.0 ps  ``r1_row[108]`` (expand)    slot 2 ``count[1]``          as rank 1
+5     +13.3 ps  ``core_rsp_ready`` (port)   ``core_rsp_data[92]``        the port's input delay budget; the capture
+                                            (reorder)                    clock's insertion (253 ps) is its margin
+6     +13.4 ps  ``core_rsp_ready`` (port)   ``next_data[46]`` (reorder)  as rank 5, 12 cells
+7     +13.7 ps  ``core_rsp_ready`` (port)   ``next_data[48]`` (reorder)  as rank 5
+8     +13.7 ps  ``r1_row[108]`` (expand)    slot 36 ``count[1]``         as rank 1
+9     +14.0 ps  ``core_rsp_ready`` (port)   ``next_data[61]`` (reorder)  as rank 5
+10    +14.1 ps  ``press_set[0]`` (match)    entry 2 ``control[20]``      as rank 2, 19 cells
+====  ========  ==========================  ===========================  ==========================================
+
+Ten worst hold paths at FF in ``func``:
+
+====  ========  ==============================  ==============================  =====================================
+Rank  Slack     Start (unit)                    End (unit)                      What limits it
+====  ========  ==============================  ==============================  =====================================
+1     +7.1 ps   ``g_touched[12].bits[14]``      ``g_touched[15].bits[14]`` SI   scan link with no cell (0.2 ps of
+                (bank)                          (bank)                          wire), capture clock 24.3 ps late
+2     +7.2 ps   ``g_touched[3].bits[23]``       ``g_touched[6].bits[62]`` SI    as rank 1, 23.6 ps
+3     +7.9 ps   ``r4_data[63]`` (match)         ``r4_data[62]`` SI              as rank 1, 42.3 ps
+4     +7.9 ps   entry 15 ``control[21]``        entry 13 ``control[8]`` SI      as rank 1, 25.0 ps
+5     +8.0 ps   ``r0_data[13]`` (ingress)       ``r0_data[22]`` SI              as rank 1, 28.6 ps
+6     +8.1 ps   ``drn_rd_addr[58]`` (drain)     bank 7 SRAM ``addr_in[2]``      3 cells, 46.5 ps, against the
+                                                                                SRAM's hold and its clock 29.0 ps
+                                                                                late
+7     +8.1 ps   ``g_touched[3].bits[60]``       ``g_touched[4].bits[62]`` SI    as rank 1
+8     +8.3 ps   ``drn_rd_addr[57]`` (drain)     bank 7 SRAM ``addr_in[1]``      as rank 6
+9     +8.5 ps   entry 1 ``row[16]`` (match)     ``hazard_pending[2]`` SI        as rank 1, 22.3 ps
+10    +8.6 ps   ``g_touched[6].bits[31]``       ``g_touched[5].bits[31]`` SI    as rank 1
+====  ========  ==============================  ==============================  =====================================
+
+The worst ten hold paths lie 2 to 4 ps above the 5 ps closing margin. Their capture clock arrives 22 to 42 ps
+after the launch clock, so their hold need comes from the skew between the two flops' groups, not from the
+paths' own delay.
+
+Attempt 2 at the latest clock pin: splitting crowded branches
+-------------------------------------------------------------
+
+Commit e6c1082 splits each fourth-level branch net with more than 10 leaf buffers by location, and gives each
+part after the first a copy of the branch buffer beside the original. Trials at 4 threads from run 17's
+stitched database, judged at the tree stage's placement estimate with ``scripts/clock_arrival_map.tcl``:
+
+=======================================  ========  ============  ==========  ===========  ============
+Trial                                    Branch    Latest own    Balancing   Delay        Setup, hold
+                                         buffers   arrival       target      cells        after repair
+=======================================  ========  ============  ==========  ===========  ============
+Run 17's tree                            0         312.2 ps      312.2 ps    1,271        -14.6, +4.0
+Split, each buffer at its part's         20        307.0 ps      310.1 ps    (1)          (2)
+centroid
+Split, copies beside the original        20        303.9 ps      307.7 ps    1,285        -18.7, +8.3
+(e6c1082)
+Same, and leaf buffers driving only      20        (1)           319.1 ps    (1)          (2)
+gates made BUFx4
+=======================================  ========  ============  ==========  ===========  ============
+
+(1) Not counted. (2) Not run. Moving each branch buffer to its part's centroid lengthened its input net (one
+output at 267 ps against 223 before), so the copies stay beside the original. Making the leaf buffers that drive
+only clock gates BUFx4, to cut the tree buffers' internal power, raised the balancing target by 11 ps: the
+gates below them became the latest groups. It was dropped; its power was not measured. The split lowers the
+latest own arrival by 8 ps at the estimate and adds 20 buffers; it was not routed here. Run 18, a ``make
+signoff`` at e6c1082 in a fresh clone, was started and had not reached the tree when this record was written.
+
+B stepping and own checks
+-------------------------
+
+B_STEPPING_TEXT
+
+Not checked or not met
+----------------------
+
+- Three 1.1 targets are missed on run 17: clock network power (11.1 mW against 9.5), power (97.4 mW against
+  96.0) and the latest register clock pin (286.8 ps against 280). Each has had one attempt; the branch split
+  is the second at the clock pin, judged at the tree stage only.
+- The static drop and the leakage rose slightly against run 15.
+- Run 17 is two invocations at one commit; the first was ended by a stop.
+- ``make release`` was not run on run 17.
+- The routing stages and the respin were not compared with another clone.

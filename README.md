@@ -18,12 +18,16 @@ with every own check passing, and `make release` at 84860b1 on run 15's database
 of both steppings: `gsu` SIGNOFF PASS with 29 checks, `gsu_b` SIGNOFF PASS with 31 (record
 `runs/15_release_1_0_1.rst`, section Release bars). Commit 84860b1 records run 15 with daeaac9's stage inputs.
 
-Main's flow after 84860b1 is being reworked for release 1.1, and no full run has used it yet. It builds the
-clock tree and the gate copies in SLVT, gives no leaf buffer to the tree builder's dummy loads, reorders the
-scan chains by clock group after the tree, lets hold repair use the kit's hold buffers, and writes an early and
-a late Liberty view per corner. At the repair stage after the tree these cut the latest group's own arrival
-from 370 to 312 ps at SS, the delay cells from 2,222 to 1,271 and the hold cells from 7,927 to 2,150 (record
-`runs/16_hold_and_clock_trials.rst`); the figures in the table below are run 15's, from the 1.0.1 flow.
+Main's flow after 84860b1 is being reworked for release 1.1, which is not declared. It builds the clock tree
+and the gate copies in SLVT, gives no leaf buffer to the tree builder's dummy loads, reorders the scan chains by
+clock group after the tree, lets hold repair use the kit's hold buffers, and writes an early and a late Liberty
+view per corner (trials in `runs/16_hold_and_clock_trials.rst`). Its first full run, run 17 (`make signoff` at
+ab2abd5, record `runs/17_flow_1_1_first_run.rst`), ended in SIGNOFF PASS at `gsu` with 75,764 placed cells
+(82,971 in run 15), +12.6 ps of setup and +7.1 ps of hold, but missed three 1.1 targets: the latest register
+clock pin at SS is 286.8 ps (target 280; run 15 334.1), the clock network power 11.1 mW (target 9.5; run 15
+11.5) and the power 97.4 mW (target 96.0; run 15 98.1). Main now also splits the tree's crowded branches
+(e6c1082), which lowered the latest group's own arrival by 8 ps at the tree stage; no full run has used it yet.
+The figures in the table below are run 15's, from the 1.0.1 flow.
 
 <img src="runs/15_release_1_0_1.png" width="360" alt="Routed layout of run 15, A stepping, with the macros and port groups named">
 
@@ -155,9 +159,12 @@ views in each `views/` folder.
 - Run 15's Liberty views carry one clock-to-output arc per output, from the late path, so their early
   figure lies up to 28.8 ps above the block's at SS. Main's flow now writes an early and a late view per
   corner, whose early figure lies 0.3 to 1.6 ps below the block's at SS on run 14's layout (written by `make
-  views` on copies of run 14's databases, not yet by a `make signoff`); the integration notes describe those.
-- The 1.1 flow's trials ran to the repair stage after the tree only: no trial was routed, so the hold
-  buffers' pin access and DRC, the power and the placed cell count of the 1.1 flow are not known yet.
-- The clock-pin slew at TT is 57.2 ps on run 15, against a limit of 60 ps.
+  views` on copies of run 14's databases); run 17's `make signoff` wrote them and its view read-back passed at
+  SS and FF. The integration notes describe those.
+- Release 1.1 is not declared. Run 17, the 1.1 flow's first full run, misses three of its targets (the
+  latest register clock pin, the clock network power and the power; record, section Against the 1.1 targets),
+  and its static drop (1.34% against 1.15%) and leakage (2.02 against 1.99 mW) rose. The HB hold buffers
+  routed with no violation left in run 17.
+- The clock-pin slew at TT is 57.2 ps on run 15, against a limit of 60 ps (36.3 ps on run 17).
 - The hand-off views were read back by OpenROAD and OpenSTA through a top wrapper; no other tool
   read them.
