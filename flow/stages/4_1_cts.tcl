@@ -341,6 +341,9 @@ foreach buffer $scan_enable_buffers {
 # Build the trees
 # Only the root nets get a tree, so every clock gate drives its registers directly. Without insertion delay the
 # gates' clock pins join the register tree as plain sinks, rather than a macro tree balanced to the deepest gate.
+# Clusters may span 60 um: at 30 um the gate copies, which stand at their groups' centroids, fell into clusters of
+# about four, so that 187 of run 17's leaf buffers, each a BUFx12, drove four gates each. At 60 um the tree stage
+# on run 17's stitched database had 410 tree buffers instead of 426 and the same balancing target within 0.3 ps.
 set tree_buffer $clock_tree_buffer
 clock_tree_synthesis \
   -clk_nets [list [[[$block findBTerm clk] getNet] getName] [[[$block findBTerm reg_clk] getNet] getName]] \
@@ -348,7 +351,7 @@ clock_tree_synthesis \
   -root_buf $tree_buffer \
   -sink_clustering_enable \
   -sink_clustering_size 30 \
-  -sink_clustering_max_diameter 30 \
+  -sink_clustering_max_diameter 60 \
   -distance_between_buffers 80
 estimate_parasitics -placement
 
@@ -686,6 +689,102 @@ set balance_tolerance 4.0
 set target_percentile 0.98
 set target_reach 20.0
 set delay_index 0
+
+# Hoist the delay that a whole subtree lacks above it
+# Each group's own chain makes up what it lacks against the target, so a branch whose every group is 30 ps early
+# gets some 50 chains of about the same delay. Each BUFx2 in a chain switches twice a cycle: run 17's 1,271 delay
+# cells took 2.65 of the clock network's 11.1 mW on the workload. Before the groups' own chains, each tree buffer
+# that is not itself a group's driver gets one chain ahead of it for the least that the groups below it lack,
+# less hoist_margin, where that is at least hoist_minimum, top level first; the groups' own chains then make up
+# the rest.
+set hoist_margin 6.0
+set hoist_minimum 15.0
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set means {}
+foreach {gate pins} $gates {
+  lappend means [mean_arrival $pins]
+}
+set sorted [lsort -real $means]
+set hoist_target [expr {min([lindex $sorted end], \
+  [lindex $sorted [expr {int($target_percentile * ([llength $sorted] - 1))}]] + $target_reach)}]
+set group_drivers {}
+foreach {gate pins} $gates {
+  lappend group_drivers [$gate getName]
+}
+# The tree buffers above each group, from the top, and each group's lack against the target
+set lack [dict create]
+set depth [dict create]
+foreach {gate pins} $gates mean $means {
+  set above {}
+  set inst $gate
+  while {1} {
+    set driver [net_driver [[clock_input $inst] getNet]]
+    if {$driver == {} || ![string match clkbuf* [$driver getName]] || [string match clkbuf_delay_* [$driver getName]]} {
+      break
+    }
+    set above [linsert $above 0 $driver]
+    set inst $driver
+  }
+  set level 0
+  foreach buffer $above {
+    dict lappend lack [$buffer getName] [expr {$hoist_target - $mean}]
+    dict set depth [$buffer getName] $level
+    incr level
+  }
+}
+set hoisted 0
+set hoist_cells 0
+set max_level [tcl::mathfunc::max 0 {*}[dict values $depth]]
+for {set level 0} {$level <= $max_level} {incr level} {
+  dict for {name gaps} $lack {
+    if {[dict get $depth $name] != $level || $name in $group_drivers} {
+      continue
+    }
+    set common [expr {[tcl::mathfunc::min {*}$gaps] - $hoist_margin}]
+    if {$common < $hoist_minimum} {
+      continue
+    }
+    set mix [best_mix $common]
+    set buffer [$block findInst $name]
+    foreach master $mix {
+      add_delay_buffer $buffer $master
+    }
+    set added 0.0
+    foreach master $mix {
+      set added [expr {$added + [dict get $delay_cells $master]}]
+    }
+    # Take the hoisted delay off every group below this buffer
+    dict for {other other_gaps} $lack {
+      if {[dict get $depth $other] > $level} {
+        set below 0
+        set inst [$block findInst $other]
+        while {1} {
+          set driver [net_driver [[clock_input $inst] getNet]]
+          if {$driver == {} || ![string match clkbuf* [$driver getName]]} {
+            break
+          }
+          if {[$driver getName] eq $name} {
+            set below 1
+            break
+          }
+          set inst $driver
+        }
+        if {$below} {
+          set reduced {}
+          foreach gap $other_gaps {
+            lappend reduced [expr {$gap - $added}]
+          }
+          dict set lack $other $reduced
+        }
+      }
+    }
+    incr hoisted
+    incr hoist_cells [llength $mix]
+  }
+}
+puts [format "hoisted delay: %d chains of %d cells above whole subtrees, target %.1f ps" $hoisted $hoist_cells $hoist_target]
+detailed_placement
 
 for {set pass 1} {$pass <= 5} {incr pass} {
   estimate_parasitics -placement
