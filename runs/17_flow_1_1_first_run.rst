@@ -89,7 +89,7 @@ Hold in every mode and corner             +5 ps        +7.1 ps       met
 ========================================  ===========  ============  ===========================
 
 The static drop rose from 1.15% to 1.34% of the supply (limit 5%), and leakage from 1.99 to 2.02 mW, so two
-figures of 1.0 got worse; where the drop rose was not traced.
+figures of 1.0 got worse (section Worst static drop).
 
 Where the padding went
 ----------------------
@@ -207,32 +207,55 @@ The worst ten hold paths lie 2 to 4 ps above the 5 ps closing margin. Their capt
 after the launch clock, so their hold need comes from the skew between the two flops' groups, not from the
 paths' own delay.
 
-Attempt 2 at the latest clock pin: splitting crowded branches
--------------------------------------------------------------
+Trials at the tree stage after run 17
+-------------------------------------
 
-Commit e6c1082 splits each fourth-level branch net with more than 10 leaf buffers by location, and gives each
-part after the first a copy of the branch buffer beside the original. Trials at 4 threads from run 17's
-stitched database, judged at the tree stage's placement estimate with ``scripts/clock_arrival_map.tcl``:
+All trials ran the tree stage (and, where a column says so, the repair after it) at 4 threads from run 17's
+stitched database, judged at the placement estimate: the latest group's own arrival and the delay cells from
+``scripts/clock_arrival_map.tcl`` and the stage log, the clock group's power from ``report_power -corner slow``
+on the stage's database with the clock's own activity (a comparison between trials, not sign-off's figure,
+which is at TT on the workload).
 
-=======================================  ========  ============  ==========  ===========  ============
-Trial                                    Branch    Latest own    Balancing   Delay        Setup, hold
-                                         buffers   arrival       target      cells        after repair
-=======================================  ========  ============  ==========  ===========  ============
-Run 17's tree                            0         312.2 ps      312.2 ps    1,271        -14.6, +4.0
-Split, each buffer at its part's         20        307.0 ps      310.1 ps    (1)          (2)
-centroid
-Split, copies beside the original        20        303.9 ps      307.7 ps    1,285        -18.7, +8.3
-(e6c1082)
-Same, and leaf buffers driving only      20        (1)           319.1 ps    (1)          (2)
-gates made BUFx4
-=======================================  ========  ============  ==========  ===========  ============
+===============================================================  ================  ==================  ===========  ============  ==================  ========================
+Trial                                                            Balancing target  Latest own arrival  Delay cells  Tree buffers  Clock, SS estimate  Setup, hold after repair
+===============================================================  ================  ==================  ===========  ============  ==================  ========================
+Run 17's tree                                                    312.2 ps          312.2 ps            1,271        (1)           11.6 mW             -14.6, +4.0
+A: split crowded branches, each buffer at its part's centroid    310.1 ps          307.0 ps            (1)          (1)           (1)                 (2)
+B: split, copies beside the original (e6c1082)                   307.7 ps          303.9 ps            1,285        426           11.7 mW             -18.7, +8.3
+C: B, and leaf buffers driving only gates made BUFx4             319.1 ps          (1)                 (1)          (1)           (1)                 (2)
+D: B, with HB4xp67 (98 ps) as the slow delay cell                307.7 ps          (1)                 1,586        (1)           12.3 mW             (2)
+E: B, with HB1xp67 (39 ps) as the slow delay cell                307.7 ps          (1)                 1,552        (1)           (1)                 (2)
+F: B, fewest delay cells within 3 ps                             307.7 ps          (1)                 1,280        (1)           (1)                 (2)
+G: B, and the delay that a whole subtree lacks hoisted above it  305.9 ps          (1)                 957          426           11.3 mW             -15.7, +8.9
+H: G, and clusters up to 60 um (09fd714)                         306.2 ps          (1)                 932          410           11.1 mW             (2)
+I: H, and every leaf buffer LVT                                  318.6 ps          (1)                 (1)          (1)           (1)                 (2)
+===============================================================  ================  ==================  ===========  ============  ==================  ========================
 
-(1) Not counted. (2) Not run. Moving each branch buffer to its part's centroid lengthened its input net (one
-output at 267 ps against 223 before), so the copies stay beside the original. Making the leaf buffers that drive
-only clock gates BUFx4, to cut the tree buffers' internal power, raised the balancing target by 11 ps: the
-gates below them became the latest groups. It was dropped; its power was not measured. The split lowers the
-latest own arrival by 8 ps at the estimate and adds 20 buffers; it was not routed here. Run 18, a ``make
-signoff`` at e6c1082 in a fresh clone, was started and had not reached the tree when this record was written.
+(1) Not counted. (2) Not run.
+
+- A: moving each branch buffer to its part's centroid lengthened its input net (one output at 267 ps against
+  223 before); B keeps the copies beside the original.
+- B (attempt 2 at the latest clock pin) lowers the latest own arrival by 8 ps for 20 more buffers. Run 18a, a
+  ``make signoff`` at e6c1082 in a fresh clone, reached global routing (no overflow, setup -26.2 ps after its
+  repair against run 17's -14.1 ps, 72,393 cells) and was stopped there for H.
+- C, D, E and I were dropped: C and I move the gates' groups or every group later (+11 and +12 ps on the
+  target); the hold buffers as delay cells gave more cells, not fewer, since their steps are too coarse for
+  the chains' precision (D used no HB4xp67 at all). F showed that the chains were already near the fewest
+  cells, so it was not kept.
+- G (attempt 2 at the clock network power) and H cut the delay cells by 27% and the clock group's power at the
+  estimate by 0.6 mW against B, with the target 1.5 ps lower. At sign-off's rate (run 17: 2.65 mW for 1,271
+  delay cells) the delay cells alone save about 0.7 mW, which leaves the 9.5 mW target out of reach: the tree
+  buffers take 6.2 mW on run 17, and every trial that made them cheaper (C, I) made the tree later.
+- Commit 09fd714 (B, G and H) is main's flow now. Run 18 is ``make signoff`` at 09fd714 in a fresh clone,
+  started at 03:49 on 27 December.
+
+Worst static drop
+-----------------
+
+Sign-off's ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` put the worst point of both runs at clock leaf
+buffers: on VDD at ``clkbuf_leaf_152_clk`` (692.0 mV in run 15, 691.8 mV in run 17) and on VSS at
+``clkbuf_leaf_103_clk_regs`` (8.0 mV, 9.4 mV). The VSS rise at an SLVT leaf buffer is the static drop's rise
+from 1.15% to 1.34%.
 
 B stepping and own checks
 -------------------------
@@ -243,8 +266,8 @@ Not checked or not met
 ----------------------
 
 - Three 1.1 targets are missed on run 17: clock network power (11.1 mW against 9.5), power (97.4 mW against
-  96.0) and the latest register clock pin (286.8 ps against 280). Each has had one attempt; the branch split
-  is the second at the clock pin, judged at the tree stage only.
+  96.0) and the latest register clock pin (286.8 ps against 280). The second attempts (B at the clock pin, G
+  and H at the clock power) were judged at the tree stage only; run 18 is to measure them.
 - The static drop and the leakage rose slightly against run 15.
 - Run 17 is two invocations at one commit; the first was ended by a stop.
 - ``make release`` was not run on run 17.

@@ -25,8 +25,11 @@ view per corner (trials in `runs/16_hold_and_clock_trials.rst`). Its first full 
 ab2abd5, record `runs/17_flow_1_1_first_run.rst`), ended in SIGNOFF PASS at `gsu` with 75,764 placed cells
 (82,971 in run 15), +12.6 ps of setup and +7.1 ps of hold, but missed three 1.1 targets: the latest register
 clock pin at SS is 286.8 ps (target 280; run 15 334.1), the clock network power 11.1 mW (target 9.5; run 15
-11.5) and the power 97.4 mW (target 96.0; run 15 98.1). Main now also splits the tree's crowded branches
-(e6c1082), which lowered the latest group's own arrival by 8 ps at the tree stage; no full run has used it yet.
+11.5) and the power 97.4 mW (target 96.0; run 15 98.1). Main now also splits the tree's crowded branches,
+hoists the delay that a whole subtree lacks into one chain above it, and lets the tree's clusters span 60 um
+(e6c1082, 09fd714): at the tree stage on run 17's stitched database these lowered the balancing target by 6 ps
+and the delay cells from 1,271 to 932 (record, section Trials at the tree stage after run 17). No full run has
+used them yet.
 The figures in the table below are run 15's, from the 1.0.1 flow.
 
 <img src="runs/15_release_1_0_1.png" width="360" alt="Routed layout of run 15, A stepping, with the macros and port groups named">
