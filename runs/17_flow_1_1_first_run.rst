@@ -9,7 +9,8 @@ release 1.0.1 had left enough memory for the detailed router; its stages from th
 once. The B sign-off run ran beside the branch-split trial below and beside the first stages of run 18.
 
 Run 17 is the first attempt at the targets of release 1.1. It is not a release: three of its figures miss
-their 1.1 targets (section Against the 1.1 targets), and ``make release`` was not run on it.
+their 1.1 targets (section Against the 1.1 targets), and ``make release`` was not run on it. Both steppings
+ended in SIGNOFF PASS.
 
 .. image:: 17_flow_1_1_first_run.png
    :width: 320
@@ -260,7 +261,37 @@ from 1.15% to 1.34%.
 B stepping and own checks
 -------------------------
 
-B_STEPPING_TEXT
+The respin converged in 3 of its 8 rounds (1, 2 and 0 violations at the touched nets; two held nets joined,
+no keep-out), used 8 spare cells and changed 23 nets (run 15: 4 rounds, 26 nets). ``signoff run`` of
+``gsu_b`` (with ``--record``, 8 threads)::
+
+    PASS  frozen       21 of 21 items passed, 256 s
+    PASS  faults       2 of 2 items passed, 121 s
+    SIGNOFF PASS gsu_b: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+Sign-off's figures of ``gsu_b``: setup +12.6 ps at SS, hold +7.1 ps at FF, power 97.3 mW, clock network
+11.1 mW, static drop 1.34%, 75,764 placed cells. ``make signoff`` returned 0 at 04:19.
+
+Own checks, all passing, each failing case failing as it must:
+
+=====================================  ===========================================
+Check                                  Result
+=====================================  ===========================================
+Scan shift, A and B final netlists     24 chains each
+Four-state reset, A and B              6 outputs each; the failing cases fail
+Spare gates per change (B)             1 for (a), 7 for (b); the case with 24 more
+                                       buffers fails at 31
+XOR below M1 against run 17's A        18 layers equal; the moved-cell case fails
+                                       on 12 layers
+Frozen except list (B)                 23 changed nets, equal to the list; the
+                                       case with one more net fails
+Clock report, B SPEF                   ``clk`` skew 29.7 ps at SS, latest clock pin
+                                       286.8 ps at SS
+View read-back, A and B                pass at SS and FF, early and late views
+=====================================  ===========================================
+
+Run 17's ``runs/signoff.csv``, frozen except list and used-spare map stay in its clone and are not committed:
+main keeps run 15's, the record of release 1.0.1.
 
 Not checked or not met
 ----------------------

@@ -32,3 +32,4 @@ that gives the figure.
    15_release_1_0_1, "84860b1 (release)", release bars (B stepping, run 15), 12.7, 0, 6.7, 0, 0, 11312, 57.1%
    16_hold_and_clock_trials, 7ca3762, repair after the tree (trial; SLVT tree, reordered chains), -14.6, -, 4.0, -, -, -, 55.4%
    17_flow_1_1_first_run, ab2abd5, sign-off (run 17), 12.6, 0, 7.1, 0, 0, 10844, 55.5%
+   17_flow_1_1_first_run, ab2abd5, sign-off (B stepping, run 17), 12.6, 0, 7.1, 0, 0, 10844, 55.5%

@@ -22,7 +22,7 @@ Main's flow after 84860b1 is being reworked for release 1.1, which is not declar
 and the gate copies in SLVT, gives no leaf buffer to the tree builder's dummy loads, reorders the scan chains by
 clock group after the tree, lets hold repair use the kit's hold buffers, and writes an early and a late Liberty
 view per corner (trials in `runs/16_hold_and_clock_trials.rst`). Its first full run, run 17 (`make signoff` at
-ab2abd5, record `runs/17_flow_1_1_first_run.rst`), ended in SIGNOFF PASS at `gsu` with 75,764 placed cells
+ab2abd5, record `runs/17_flow_1_1_first_run.rst`), ended in SIGNOFF PASS at `gsu` and `gsu_b` with every own check passing and 75,764 placed cells
 (82,971 in run 15), +12.6 ps of setup and +7.1 ps of hold, but missed three 1.1 targets: the latest register
 clock pin at SS is 286.8 ps (target 280; run 15 334.1), the clock network power 11.1 mW (target 9.5; run 15
 11.5) and the power 97.4 mW (target 96.0; run 15 98.1). Main now also splits the tree's crowded branches,
