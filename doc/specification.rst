@@ -638,15 +638,21 @@ Clock tree
 ==========
 
 The tree builder buffers only the two root nets, with BUFx12 in SLVT and sink clusters of at most 30 pins
-within 30 um. In LVT each level took 50 to 75 ps at SS, and the latest group arrived 372 ps after the port
+within 60 um (within 30 um, the gate copies fell into clusters of about four, each with a BUFx12 of its own). In LVT each level took 50 to 75 ps at SS, and the latest group arrived 372 ps after the port
 before balancing, against 325 ps in SLVT. Every clock gate copy is a sink of the ``clk`` tree and drives its flops directly. The SRAM clock pins are
 taken off the tree before it is built and hung afterwards on a buffer of their own beside the pins, driven
 from the net that feeds the nearest leaf buffer, because the tree builder would otherwise give them a tree of
-their own, balanced apart from the flops that talk to them.
+their own, balanced apart from the flops that talk to them. A branch net at the tree's fourth level with more
+than 10 leaf buffers is cut by location into parts of at most 10, each part after the first on a copy of the
+branch buffer beside the original, since the most crowded branch (20 leaf buffers over 85 um in run 17) was
+the slowest of its level and set the latest group.
 
 A group is the flops behind one clock gate copy or one free leaf buffer, or one SRAM. After the long clock
 wires are repaired and the tree is legalized, each group is brought to the latest group's mean arrival at SS
-with a chain of delay buffers ahead of its driver. The chains mix the three thresholds of BUFx2 (about 31, 23
+with a chain of delay buffers ahead of its driver. First, each tree buffer that is not itself a group's driver
+gets one chain ahead of it for the least that the groups below it lack, less 6 ps, where that is at least
+15 ps; the groups' own chains then make up the rest, so that a branch whose groups are all early shares one
+chain. The chains mix the three thresholds of BUFx2 (about 31, 23
 and 20 ps each as loaded), so a chain comes within 4 ps of what its group lacks. Flops that the tree builder
 left on an inner net, next to the buffers of the level below, first get a leaf buffer of their own. The tree
 builder's dummy loads (``clkload*``) do not count as buffers of the level below, since they feed nothing, and
