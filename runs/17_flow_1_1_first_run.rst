@@ -248,7 +248,10 @@ I: H, and every leaf buffer LVT                                  318.6 ps       
   delay cells) the delay cells alone save about 0.7 mW, which leaves the 9.5 mW target out of reach: the tree
   buffers take 6.2 mW on run 17, and every trial that made them cheaper (C, I) made the tree later.
 - Commit 09fd714 (B, G and H) is main's flow now. Run 18 is ``make signoff`` at 09fd714 in a fresh clone,
-  started at 03:49 on 27 December.
+  started at 03:49 on 27 December. Its tree stage gave exactly trial H's figures (target 306.2 ps, 932 delay
+  cells); the repair after the tree 71,698 cells, setup -21.8 ps and hold +9.0 ps (run 17: 72,265, -14.6,
+  +4.0); global routing no overflow, setup -25.3 ps after its repair (run 17: -14.1 ps). Detailed routing had
+  just started when this record was last written, so run 18 has no routed or signed-off figure yet.
 
 Worst static drop
 -----------------
