@@ -637,7 +637,7 @@ acknowledge toggle would be acknowledged as good.
 Clock tree
 ==========
 
-The tree builder buffers only the two root nets, with BUFx12 in SLVT and sink clusters of at most 30 pins
+The tree builder buffers only the two root nets, with BUFx12 in SLVT (resized below) and sink clusters of at most 30 pins
 within 60 um (within 30 um, the gate copies fell into clusters of about four, each with a BUFx12 of its own). In LVT each level took 50 to 75 ps at SS, and the latest group arrived 372 ps after the port
 before balancing, against 325 ps in SLVT. Every clock gate copy is a sink of the ``clk`` tree and drives its flops directly. The SRAM clock pins are
 taken off the tree before it is built and hung afterwards on a buffer of their own beside the pins, driven
@@ -646,6 +646,18 @@ their own, balanced apart from the flops that talk to them. A branch net at the 
 than 10 leaf buffers is cut by location into parts of at most 10, each part after the first on a copy of the
 branch buffer beside the original, since the most crowded branch (20 leaf buffers over 85 um in run 17) was
 the slowest of its level and set the latest group.
+
+The tree builder works with the one buffer it is given, and the tree stage then chooses each tree buffer by the
+library's tables. BUFx12 has the input stage of BUFx6f (1.2 fF at SS), so at the tree's loads it is 6 to 8 ps
+slower a stage than BUFx12f and no faster than BUFx6f below 20 fF, while switching about twice BUFx6f's internal
+energy. At SS with a 30 ps input slew, driving 15 fF: BUFx12 30.0 ps and 3.5 fJ a cycle, BUFx12f 22.6 ps and
+3.4 fJ, BUFx6f 27.8 ps and 1.6 fJ. Every tree buffer becomes BUFx12f. Then, with the groups measured once with
+every leaf buffer a BUFx12f and once with every leaf buffer a BUFx6f, a leaf buffer keeps BUFx6f where all its
+groups stay 3 ps under the target that the balancing would pick with BUFx12f leaves, and goes back to BUFx12f
+otherwise: an early group's leaf takes its few picoseconds as a slower, cheaper buffer instead of as delay
+cells, and a late group's leaf stays fast. On run 18's stitched database this took the balancing target from
+306.2 to 282.8 ps and the delay cells from 932 to 751, with 334 of 340 leaf buffers BUFx6f, and the clock
+group's power at the SS placement estimate from 11.1 to 9.4 mW.
 
 A group is the flops behind one clock gate copy or one free leaf buffer, or one SRAM. After the long clock
 wires are repaired and the tree is legalized, each group is brought to the latest group's mean arrival at SS

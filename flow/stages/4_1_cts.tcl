@@ -516,6 +516,24 @@ proc mean_arrival {pins} {
   return [expr {$total / $count}]
 }
 
+# Tree buffers by the library's tables
+# The tree builder takes one buffer for every level. BUFx12 has the input stage of BUFx6f (1.2 fF at SS), so at
+# the tree's loads it is 6 to 8 ps slower a stage than BUFx12f and no faster than BUFx6f below 20 fF, while its
+# internal energy is about twice BUFx6f's. At SS with 30 ps input slew, driving 15 fF: BUFx12 30.0 ps and 3.5 fJ
+# a cycle, BUFx12f 22.6 ps and 3.4 fJ, BUFx6f 27.8 ps and 1.6 fJ; driving 30 fF: 36.2, 28.6 and 38.8 ps. Every
+# tree buffer becomes BUFx12f here; the leaf buffers of early groups become BUFx6f below, where the few
+# picoseconds they add take the place of delay cells.
+set fast_tree_buffer BUFx12f_ASAP7_75t_SL
+set light_leaf_buffer BUFx6f_ASAP7_75t_SL
+set resized 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]] && [[$inst getMaster] getName] eq $tree_buffer} {
+    $inst swapMaster [[ord::get_db] findMaster $fast_tree_buffer]
+    incr resized
+  }
+}
+puts "tree buffers made $fast_tree_buffer: $resized"
+
 # Repair long clock wires and legalize before balancing
 # Run 07 balanced ahead of both, and they moved the groups by up to 50 ps, so that the routed tree spread 82 ps.
 estimate_parasitics -placement
@@ -564,7 +582,7 @@ foreach leaf [leaf_buffers [[$block findBTerm clk] getNet]] {
   if {!$feeds_tree || $registers == {}} {
     continue
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tree_buffer] clkbuf_split_$split_index]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $fast_tree_buffer] clkbuf_split_$split_index]
   set split_net [odb::dbNet_create $block clknet_split_$split_index]
   $split_net setSigType CLOCK
   [$buffer findITerm A] connect $net
@@ -613,6 +631,57 @@ foreach inst [$block getInsts] {
   }
 }
 puts "clock groups to balance: [expr {[llength $gates] / 2}]"
+
+# Leaf buffers of early groups made BUFx6f
+# A group's leaf buffer is its driver, or the buffer that drives its clock gate. With every leaf a BUFx12f the
+# latest group sets the target (as the balancing below picks it); each leaf buffer whose groups all stay
+# leaf_margin under that target with every leaf a BUFx6f keeps BUFx6f, the others go back to BUFx12f. A leaf
+# that goes back loads its parent net with 1.2 fF more than in the measurement, which the margin covers.
+set leaf_margin 3.0
+set leaf_groups [dict create]
+set index 0
+foreach {gate pins} $gates {
+  if {[string match BUF* [[$gate getMaster] getName]]} {
+    set leaf $gate
+  } else {
+    set leaf [net_driver [[clock_input $gate] getNet]]
+  }
+  if {$leaf != {} && [string match clkbuf_* [$leaf getName]] && [[$leaf getMaster] getName] eq $fast_tree_buffer} {
+    dict lappend leaf_groups [$leaf getName] $index
+  }
+  incr index
+}
+proc group_means {} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set means {}
+  foreach {gate pins} $::gates {
+    lappend means [mean_arrival $pins]
+  }
+  return $means
+}
+set means [group_means]
+set sorted [lsort -real $means]
+set leaf_target [expr {min([lindex $sorted end], \
+  [lindex $sorted [expr {int(0.98 * ([llength $sorted] - 1))}]] + 20.0)}]
+dict for {name groups} $leaf_groups {
+  [$block findInst $name] swapMaster [[ord::get_db] findMaster $light_leaf_buffer]
+}
+set light_means [group_means]
+set light 0
+dict for {name groups} $leaf_groups {
+  set latest 0.0
+  foreach index $groups {
+    set latest [expr {max($latest, [lindex $light_means $index])}]
+  }
+  if {$latest > $leaf_target - $leaf_margin} {
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster $fast_tree_buffer]
+  } else {
+    incr light
+  }
+}
+puts [format "leaf buffers: %d of %d made %s, target with BUFx12f leaves %.1f ps" $light \
+  [dict size $leaf_groups] $light_leaf_buffer $leaf_target]
 
 # Delay buffers directly ahead of a group's driver, from the top
 proc delay_chain {gate} {
