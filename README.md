@@ -28,8 +28,13 @@ clock pin at SS is 286.8 ps (target 280; run 15 334.1), the clock network power 
 11.5) and the power 97.4 mW (target 96.0; run 15 98.1). Main now also splits the tree's crowded branches,
 hoists the delay that a whole subtree lacks into one chain above it, and lets the tree's clusters span 60 um
 (e6c1082, 09fd714): at the tree stage on run 17's stitched database these lowered the balancing target by 6 ps
-and the delay cells from 1,271 to 932 (record, section Trials at the tree stage after run 17). No full run has
-used them yet.
+and the delay cells from 1,271 to 932 (record, section Trials at the tree stage after run 17). Run 18, a `make
+signoff` at 09fd714, was stopped after detailed routing; its routed database puts the latest register clock
+pin at 277.5 ps at SS, before the repair ECO (`runs/19_tree_cells_by_library.rst`, section Run 18). Since
+60251b4 the tree stage also chooses each tree buffer by the library's tables: BUFx12f on every level, and
+BUFx6f on the leaf buffers of early groups, which at the tree stage lowered the balancing target from 306.2 to
+282.8 ps and the clock group's power at the SS estimate from 11.1 to 9.4 mW (same record). Run 19, a `make
+signoff` at 60251b4 in a fresh clone, is its first full run.
 The figures in the table below are run 15's, from the 1.0.1 flow.
 
 <img src="runs/15_release_1_0_1.png" width="360" alt="Routed layout of run 15, A stepping, with the macros and port groups named">
