@@ -653,9 +653,13 @@ slower a stage than BUFx12f and no faster than BUFx6f below 20 fF, while switchi
 energy. At SS with a 30 ps input slew, driving 15 fF: BUFx12 30.0 ps and 3.5 fJ a cycle, BUFx12f 22.6 ps and
 3.4 fJ, BUFx6f 27.8 ps and 1.6 fJ. Every tree buffer becomes BUFx12f. Then, with the groups measured once with
 every leaf buffer a BUFx12f and once with every leaf buffer a BUFx6f, a leaf buffer keeps BUFx6f where all its
-groups stay 3 ps under the target that the balancing would pick with BUFx12f leaves, and goes back to BUFx12f
-otherwise: an early group's leaf takes its few picoseconds as a slower, cheaper buffer instead of as delay
-cells, and a late group's leaf stays fast. On run 18's stitched database this took the balancing target from
+groups stay 3 ps under the target that the balancing would pick with BUFx12f leaves and the slew at its loads
+stays under 55 ps at SS on the placement estimate, and goes back to BUFx12f otherwise: an early group's leaf
+takes its few picoseconds as a slower, cheaper buffer instead of as delay cells, and a late group's leaf stays
+fast. The slew bound keeps the clock pins under the 60 ps that sign-off allows at TT. Run 19 had no such bound,
+and one BUFx6f leaf with 30 flops over a wide cluster showed 78 ps at SS on the estimate, 85 ps at SS once
+routed and 72 ps at TT (15 pins over); every BUFx6f leaf under 55 ps on the estimate stayed under 71 ps at SS
+once routed, which is about 60 ps at TT on that pin's ratio. On run 18's stitched database this took the balancing target from
 306.2 to 282.8 ps and the delay cells from 932 to 751, with 334 of 340 leaf buffers BUFx6f, and the clock
 group's power at the SS placement estimate from 11.1 to 9.4 mW.
 

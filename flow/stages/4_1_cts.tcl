@@ -635,9 +635,14 @@ puts "clock groups to balance: [expr {[llength $gates] / 2}]"
 # Leaf buffers of early groups made BUFx6f
 # A group's leaf buffer is its driver, or the buffer that drives its clock gate. With every leaf a BUFx12f the
 # latest group sets the target (as the balancing below picks it); each leaf buffer whose groups all stay
-# leaf_margin under that target with every leaf a BUFx6f keeps BUFx6f, the others go back to BUFx12f. A leaf
-# that goes back loads its parent net with 1.2 fF more than in the measurement, which the margin covers.
+# leaf_margin under that target with every leaf a BUFx6f, and whose loads see at most leaf_slew_limit of slew
+# then, keeps BUFx6f; the others go back to BUFx12f. A leaf that goes back loads its parent net with 1.2 fF more
+# than in the measurement, which the margin covers. The slew bound keeps the clock pins under the 60 ps that
+# sign-off allows at TT: in run 19, which had no such bound, one BUFx6f leaf with 30 flops over a wide cluster
+# showed 78 ps at SS on this estimate, 85 ps at SS once routed and 72 ps at TT (15 pins over), while every BUFx6f
+# leaf under 55 ps on the estimate stayed under 71 ps at SS once routed, about 60 ps at TT on that pin's ratio.
 set leaf_margin 3.0
+set leaf_slew_limit 55.0
 set leaf_groups [dict create]
 set index 0
 foreach {gate pins} $gates {
@@ -669,19 +674,30 @@ dict for {name groups} $leaf_groups {
 }
 set light_means [group_means]
 set light 0
+set slew_bound 0
 dict for {name groups} $leaf_groups {
   set latest 0.0
   foreach index $groups {
     set latest [expr {max($latest, [lindex $light_means $index])}]
   }
-  if {$latest > $leaf_target - $leaf_margin} {
+  set slew 0.0
+  foreach term [[[[$block findInst $name] findITerm Y] getNet] getITerms] {
+    if {![$term isOutputSignal]} {
+      set pin [sta::find_pin "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+      set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+  }
+  if {$latest > $leaf_target - $leaf_margin || $slew > $leaf_slew_limit} {
     [$block findInst $name] swapMaster [[ord::get_db] findMaster $fast_tree_buffer]
+    if {$latest <= $leaf_target - $leaf_margin} {
+      incr slew_bound
+    }
   } else {
     incr light
   }
 }
-puts [format "leaf buffers: %d of %d made %s, target with BUFx12f leaves %.1f ps" $light \
-  [dict size $leaf_groups] $light_leaf_buffer $leaf_target]
+puts [format "leaf buffers: %d of %d made %s (%d early ones kept BUFx12f for slew), target with BUFx12f leaves %.1f ps" \
+  $light [dict size $leaf_groups] $light_leaf_buffer $slew_bound $leaf_target]
 
 # Delay buffers directly ahead of a group's driver, from the top
 proc delay_chain {gate} {
