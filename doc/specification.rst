@@ -658,8 +658,8 @@ stays under 55 ps at SS on the placement estimate, and goes back to BUFx12f othe
 takes its few picoseconds as a slower, cheaper buffer instead of as delay cells, and a late group's leaf stays
 fast. The slew bound keeps the clock pins under the 60 ps that sign-off allows at TT. Run 19 had no such bound,
 and one BUFx6f leaf with 30 flops over a wide cluster showed 78 ps at SS on the estimate, 85 ps at SS once
-routed and 72 ps at TT (15 pins over); every BUFx6f leaf under 55 ps on the estimate stayed under 71 ps at SS
-once routed, which is about 60 ps at TT on that pin's ratio. On run 18's stitched database this took the balancing target from
+routed and 72 ps at TT (15 pins over); every BUFx6f leaf under 55 ps on the estimate stayed at or under
+60.5 ps at SS once routed, below the 71 ps at SS that 60 ps at TT comes to on that pin's ratio. On run 18's stitched database this took the balancing target from
 306.2 to 282.8 ps and the delay cells from 932 to 751, with 334 of 340 leaf buffers BUFx6f, and the clock
 group's power at the SS placement estimate from 11.1 to 9.4 mW.
 

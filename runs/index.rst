@@ -33,3 +33,5 @@ that gives the figure.
    16_hold_and_clock_trials, 7ca3762, repair after the tree (trial; SLVT tree, reordered chains), -14.6, -, 4.0, -, -, -, 55.4%
    17_flow_1_1_first_run, ab2abd5, sign-off (run 17), 12.6, 0, 7.1, 0, 0, 10844, 55.5%
    17_flow_1_1_first_run, ab2abd5, sign-off (B stepping, run 17), 12.6, 0, 7.1, 0, 0, 10844, 55.5%
+   19_tree_cells_by_library, 09fd714, global route (run 18; stopped after detailed routing), -25.3, -, 7.5, 0, -, -, -
+   19_tree_cells_by_library, 60251b4, sign-off (run 19; fails on clock-pin slew at TT), 13.1, 0, 7.0, 0, 0, 10738, 55.1%

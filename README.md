@@ -32,9 +32,13 @@ and the delay cells from 1,271 to 932 (record, section Trials at the tree stage 
 signoff` at 09fd714, was stopped after detailed routing; its routed database puts the latest register clock
 pin at 277.5 ps at SS, before the repair ECO (`runs/19_tree_cells_by_library.rst`, section Run 18). Since
 60251b4 the tree stage also chooses each tree buffer by the library's tables: BUFx12f on every level, and
-BUFx6f on the leaf buffers of early groups, which at the tree stage lowered the balancing target from 306.2 to
-282.8 ps and the clock group's power at the SS estimate from 11.1 to 9.4 mW (same record). Run 19, a `make
-signoff` at 60251b4 in a fresh clone, is its first full run.
+BUFx6f on the leaf buffers of early groups. Run 19, a `make signoff` at 60251b4 in a fresh clone, met every
+1.1 target of the release's table (latest register clock pin 262.6 ps at SS, clock network power 8.5 mW, power
+95.0 mW, 74,893 placed cells, setup +13.1 ps, hold +7.0 ps) and passed the A stepping's own checks, but its A
+stepping failed sign-off on the clock-pin slew at TT: one BUFx6f leaf buffer with 30 flops over a wide cluster
+gave 72.3 ps against the limit of 60 ps on 15 pins (same record). Since 023c6ca a leaf buffer stays BUFx6f only
+where the slew at its loads stays under 55 ps at SS on the placement estimate; run 20, a `make signoff` at
+023c6ca in a fresh clone, is its first full run.
 The figures in the table below are run 15's, from the 1.0.1 flow.
 
 <img src="runs/15_release_1_0_1.png" width="360" alt="Routed layout of run 15, A stepping, with the macros and port groups named">
@@ -169,10 +173,12 @@ views in each `views/` folder.
   corner, whose early figure lies 0.3 to 1.6 ps below the block's at SS on run 14's layout (written by `make
   views` on copies of run 14's databases); run 17's `make signoff` wrote them and its view read-back passed at
   SS and FF. The integration notes describe those.
-- Release 1.1 is not declared. Run 17, the 1.1 flow's first full run, misses three of its targets (the
-  latest register clock pin, the clock network power and the power; record, section Against the 1.1 targets),
-  and its static drop (1.34% against 1.15%) and leakage (2.02 against 1.99 mW) rose. The HB hold buffers
-  routed with no violation left in run 17.
+- Release 1.1 is not declared. Run 17, the 1.1 flow's first full run, missed three of its targets (the
+  latest register clock pin, the clock network power and the power; its record, section Against the 1.1
+  targets). Run 19 met them but failed sign-off on the clock-pin slew at TT (record
+  `runs/19_tree_cells_by_library.rst`); run 20 carries the fix and has no result yet. Run 19's static drop
+  (1.27% against 1.15%) and leakage (2.03 against 1.99 mW) are above run 15's. The HB hold buffers routed with
+  no violation left in runs 17 and 19.
 - The clock-pin slew at TT is 57.2 ps on run 15, against a limit of 60 ps (36.3 ps on run 17).
 - The hand-off views were read back by OpenROAD and OpenSTA through a top wrapper; no other tool
   read them.
