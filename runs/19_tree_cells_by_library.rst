@@ -287,8 +287,21 @@ run 15.
 B stepping of run 19
 --------------------
 
-The respin converged in round 4 (26 touched nets, 0 violations at them, no keep-out). The B sign-off run was
-started by ``make signoff`` after the A run had failed; see section Run 20 for what became of it.
+The respin converged in round 4 (26 touched nets, 0 violations at them, no keep-out; 25 nets changed). ``signoff
+run`` of ``gsu_b`` (with ``--record``, 8 threads, at a lower priority once run 20 had started beside it) failed on
+the same check as the A stepping and passed every other::
+
+    PASS  frozen       21 of 21 items passed, 244 s
+    FAIL  clocks       14 of 16 items passed, 4660 s
+            fail slew/func/TT: 72.296 ps (at most 60), u_channel.ack_queue[0][0]$_DFFE_PP_/CLK; 15 of 11365 pins over
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 202 s
+    SIGNOFF FAIL gsu_b (not signed off): 29 passed; failed: clocks; not applicable: antenna, rebuilt, levels, record
+
+Its figures: setup +12.7 ps at SS, hold +7.0 ps at FF, power 94.9 mW, clock network 8.5 mW, static drop 1.27%.
+The B stepping's own checks all passed, each failing case failing: spare gates per change, the XOR below M1
+(18 layers equal), the frozen except list (25 nets), the clock report, scan shift, reset and the view
+read-back. ``make signoff`` returned 2 at 10:44.
 
 The slew bound and run 20
 -------------------------

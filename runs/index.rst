@@ -35,3 +35,4 @@ that gives the figure.
    17_flow_1_1_first_run, ab2abd5, sign-off (B stepping, run 17), 12.6, 0, 7.1, 0, 0, 10844, 55.5%
    19_tree_cells_by_library, 09fd714, global route (run 18; stopped after detailed routing), -25.3, -, 7.5, 0, -, -, -
    19_tree_cells_by_library, 60251b4, sign-off (run 19; fails on clock-pin slew at TT), 13.1, 0, 7.0, 0, 0, 10738, 55.1%
+   19_tree_cells_by_library, 60251b4, sign-off (B stepping, run 19; fails on clock-pin slew at TT), 12.7, 0, 7.0, 0, 0, 10738, 55.1%
