@@ -310,7 +310,17 @@ Commit 023c6ca keeps a leaf buffer BUFx6f only where the slew at its loads, with
 under 55 ps at SS on the placement estimate, besides the arrival condition. At the tree stage on the same
 stitched database, 324 of 340 leaf buffers are BUFx6f and 10 early ones stay BUFx12f for slew; the balancing
 target stays 282.8 ps and the delay cells are 739 (751 without the bound). Run 20 is ``make signoff`` at
-023c6ca in a fresh clone, from 09:23 on 27 December.
+023c6ca in a fresh clone, from 09:23 on 27 December. Its tree stage gave the trial's figures; then::
+
+    repaired (after the tree): slow corner worst setup slack -15.5 ps, worst hold slack 17.2 ps; 71,414 cells
+    global route repaired: slow corner worst setup slack -25.5 ps, fast corner worst hold slack 10.0 ps (no overflow)
+    detailed routing: 0 violations
+    routed, before the repair ECO: slow corner worst setup slack -49.6 ps, fast corner worst hold slack -1.8 ps
+    after the ECO: slow corner worst setup slack 12.0 ps, worst hold slack 14.9 ps
+    after the ECO: fast corner worst setup slack 156.2 ps, worst hold slack 7.2 ps
+
+The routed setup before the ECO (-49.6 ps, run 19: -23.5 ps) was not looked into. The stop at the end of this
+session ends run 20 after its ECO stage; it has no sign-off figure.
 
 Not checked or not met
 ----------------------

@@ -38,7 +38,8 @@ BUFx6f on the leaf buffers of early groups. Run 19, a `make signoff` at 60251b4 
 stepping failed sign-off on the clock-pin slew at TT: one BUFx6f leaf buffer with 30 flops over a wide cluster
 gave 72.3 ps against the limit of 60 ps on 15 pins (same record). Since 023c6ca a leaf buffer stays BUFx6f only
 where the slew at its loads stays under 55 ps at SS on the placement estimate; run 20, a `make signoff` at
-023c6ca in a fresh clone, is its first full run.
+023c6ca in a fresh clone, reached the ECO on the routed database (setup +12.0 ps, hold +7.2 ps at the flow's
+own figures) and has no sign-off result yet.
 The figures in the table below are run 15's, from the 1.0.1 flow.
 
 <img src="runs/15_release_1_0_1.png" width="360" alt="Routed layout of run 15, A stepping, with the macros and port groups named">
