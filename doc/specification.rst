@@ -659,7 +659,7 @@ takes its few picoseconds as a slower, cheaper buffer instead of as delay cells,
 fast. The slew bound keeps the clock pins under the 60 ps that sign-off allows at TT. Run 19 had no such bound,
 and one BUFx6f leaf with 30 flops over a wide cluster showed 78 ps at SS on the estimate, 85 ps at SS once
 routed and 72 ps at TT (15 pins over); every BUFx6f leaf under 55 ps on the estimate stayed at or under
-60.5 ps at SS once routed, below the 71 ps at SS that 60 ps at TT comes to on that pin's ratio. On run 18's stitched database this took the balancing target from
+60.5 ps at SS once routed, below the 71 ps at SS that 60 ps at TT comes to on that pin's ratio. In run 20 that leaf stayed a BUFx12f and still gave the design's slowest clock pin, 59.96 ps at TT against the limit of 60 ps, so its cluster, 30 flops over a wide span, and not its buffer, is what limits that figure now. On run 18's stitched database this took the balancing target from
 306.2 to 282.8 ps and the delay cells from 932 to 751, with 334 of 340 leaf buffers BUFx6f, and the clock
 group's power at the SS placement estimate from 11.1 to 9.4 mW.
 

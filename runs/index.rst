@@ -36,3 +36,5 @@ that gives the figure.
    19_tree_cells_by_library, 09fd714, global route (run 18; stopped after detailed routing), -25.3, -, 7.5, 0, -, -, -
    19_tree_cells_by_library, 60251b4, sign-off (run 19; fails on clock-pin slew at TT), 13.1, 0, 7.0, 0, 0, 10738, 55.1%
    19_tree_cells_by_library, 60251b4, sign-off (B stepping, run 19; fails on clock-pin slew at TT), 12.7, 0, 7.0, 0, 0, 10738, 55.1%
+   20_release_1_1, 023c6ca, sign-off (run 20), 11.1, 0, 7.2, 0, 0, 10729, 55.1%
+   20_release_1_1, 023c6ca, sign-off (B stepping, run 20), 11.2, 0, 7.2, 0, 0, 10729, 55.1%
