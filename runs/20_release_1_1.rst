@@ -4,6 +4,7 @@ Run 20: the slew bound on the BUFx6f leaves, and release 1.1
 Runs: run 20 is ``make signoff`` at 023c6ca in a fresh clone with an empty ``build/``, on 15 cores, from 09:23
 on 27 December. It took four invocations of ``make signoff`` in the same clone at the same commit (section How
 run 20 ran); each reused the finished stages by their content stamps, and no database was built twice.
+``make release`` then ran its two sign-off runs in the same clone on run 20's databases (section Release bars).
 
 .. image:: 20_release_1_1.png
    :width: 320
@@ -289,6 +290,27 @@ in run 19: on VDD at ``clkbuf_4_6__f_clk_regs`` (9.13 mV, 1.30%), on VSS at ``cl
 0.012 mW in run 15, since the tree and the gate copies are SLVT since run 17, and the rest of the design 1.99 mW
 against 1.98 mW. The SLVT share is 14.8% (run 19: 14.5%, run 15: 12.2%; cap 32%); which stage added each SLVT cell was not
 counted.
+
+Release bars
+------------
+
+``make release``'s two runs ran in the same clone at 023c6ca, with the two files that ``make signoff`` writes
+into the checkout (``runs/signoff.csv`` and the except list in ``signoff/gsu_b.toml``), on run 20's databases,
+at 7 threads each: ``make release-run`` from 14:45 to 15:35, once the A sign-off run and its own checks had
+ended, and ``make release-run-b`` from 15:12 to 16:35, once the B sign-off run had ended (its first 23 minutes
+beside the A release run). Both sign-off runs with ``--release`` passed, so nothing was open under the release
+bars::
+
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS gsu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 89 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS gsu_b: 31 passed; not applicable: antenna, rebuilt, levels
+
+Release 1.1 is declared on these databases, at the commit that adds this section; it commits run 20's two
+written files and the records on top of 023c6ca's stage inputs.
 
 Not checked or not met
 ----------------------

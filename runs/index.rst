@@ -38,3 +38,5 @@ that gives the figure.
    19_tree_cells_by_library, 60251b4, sign-off (B stepping, run 19; fails on clock-pin slew at TT), 12.7, 0, 7.0, 0, 0, 10738, 55.1%
    20_release_1_1, 023c6ca, sign-off (run 20), 11.1, 0, 7.2, 0, 0, 10729, 55.1%
    20_release_1_1, 023c6ca, sign-off (B stepping, run 20), 11.2, 0, 7.2, 0, 0, 10729, 55.1%
+   20_release_1_1, "023c6ca (release 1.1)", release bars (run 20), 11.1, 0, 7.2, 0, 0, 10729, 55.1%
+   20_release_1_1, "023c6ca (release 1.1)", release bars (B stepping, run 20), 11.2, 0, 7.2, 0, 0, 10729, 55.1%

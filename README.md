@@ -7,99 +7,79 @@ returned to their lanes in request order. It is a hard macro in ASAP7 at 1.06 GH
 14 SRAM macros, closed with spare cells as the A stepping (level `gsu`) and respun in
 metal only as the B stepping (level `gsu_b`).
 
-The last declared release is **1.0.1** (commit 84860b1), signed off on run 15's databases; release 1.0
-(commit 1b22641, run 14) came before it. One `make signoff` in a fresh clone of 1.0 did not rebuild a
-signed-off B stepping: the respin's route check stopped on a violation with a clock wire and wrote the
-database anyway, and the layout came out different in each clean run (run 14's record, section Correction).
-Release 1.0.1 keeps the design and changes only the flow: the route check lays keep-outs and fails the respin
-on any violation left, and scan stitching frees cells in the same order in every run. Its run, run 15, built
-both steppings in a fresh clone from one commit's stage inputs and ended in SIGNOFF PASS at `gsu` and `gsu_b`
-with every own check passing, and `make release` at 84860b1 on run 15's databases then passed the release bars
-of both steppings: `gsu` SIGNOFF PASS with 29 checks, `gsu_b` SIGNOFF PASS with 31 (record
-`runs/15_release_1_0_1.rst`, section Release bars). Commit 84860b1 records run 15 with daeaac9's stage inputs.
+The last declared release is **1.1**, declared on run 20's databases at the commit whose message begins 'Release 1.1 declared'. Run 20 is one `make
+signoff` in a fresh clone at commit 023c6ca (four invocations in the same clone, section How run 20 ran of
+`runs/20_release_1_1.rst`; no database was built twice): it ended in SIGNOFF PASS at `gsu` and `gsu_b` with every
+own check of both steppings passing, and `make release` then passed the release bars of both steppings on the
+same databases (`gsu` SIGNOFF PASS with 29 checks, `gsu_b` with 31; same record, section Release bars). That
+commit records run 20 with 023c6ca's stage inputs. Release 1.0.1 (commit 84860b1, run 15) came before it,
+and release 1.0 (commit 1b22641, run 14) before that; run 15's record gives why 1.0 did not rebuild.
 
-Main's flow after 84860b1 is being reworked for release 1.1, which is not declared. It builds the clock tree
-and the gate copies in SLVT, gives no leaf buffer to the tree builder's dummy loads, reorders the scan chains by
-clock group after the tree, lets hold repair use the kit's hold buffers, and writes an early and a late Liberty
-view per corner (trials in `runs/16_hold_and_clock_trials.rst`). Its first full run, run 17 (`make signoff` at
-ab2abd5, record `runs/17_flow_1_1_first_run.rst`), ended in SIGNOFF PASS at `gsu` and `gsu_b` with every own check passing and 75,764 placed cells
-(82,971 in run 15), +12.6 ps of setup and +7.1 ps of hold, but missed three 1.1 targets: the latest register
-clock pin at SS is 286.8 ps (target 280; run 15 334.1), the clock network power 11.1 mW (target 9.5; run 15
-11.5) and the power 97.4 mW (target 96.0; run 15 98.1). Main now also splits the tree's crowded branches,
-hoists the delay that a whole subtree lacks into one chain above it, and lets the tree's clusters span 60 um
-(e6c1082, 09fd714): at the tree stage on run 17's stitched database these lowered the balancing target by 6 ps
-and the delay cells from 1,271 to 932 (record, section Trials at the tree stage after run 17). Run 18, a `make
-signoff` at 09fd714, was stopped after detailed routing; its routed database puts the latest register clock
-pin at 277.5 ps at SS, before the repair ECO (`runs/19_tree_cells_by_library.rst`, section Run 18). Since
-60251b4 the tree stage also chooses each tree buffer by the library's tables: BUFx12f on every level, and
-BUFx6f on the leaf buffers of early groups. Run 19, a `make signoff` at 60251b4 in a fresh clone, met every
-1.1 target of the release's table (latest register clock pin 262.6 ps at SS, clock network power 8.5 mW, power
-95.0 mW, 74,893 placed cells, setup +13.1 ps, hold +7.0 ps) and passed the A stepping's own checks, but its A
-stepping failed sign-off on the clock-pin slew at TT: one BUFx6f leaf buffer with 30 flops over a wide cluster
-gave 72.3 ps against the limit of 60 ps on 15 pins (same record). Since 023c6ca a leaf buffer stays BUFx6f only
-where the slew at its loads stays under 55 ps at SS on the placement estimate; run 20, a `make signoff` at
-023c6ca in a fresh clone, reached the ECO on the routed database (setup +12.0 ps, hold +7.2 ps at the flow's
-own figures) and has no sign-off result yet.
-The figures in the table below are run 15's, from the 1.0.1 flow.
+Release 1.1 keeps the RTL of 1.0.1 and reworks the clock tree and the padding around it: the tree and the
+gate copies are SLVT, the tree builder's dummy loads get no leaf buffer, the scan chains are reordered by clock
+group after the tree, hold repair may use the kit's hold buffers (HB1xp67 to HB4xp67), the crowded branches of
+the tree are split, a subtree's common lack of delay is hoisted into one chain above it, the clusters span
+60 um, every tree buffer is a BUFx12f and the leaf buffers of early groups are BUFx6f where the slew at their
+loads allows (the specification, section Clock tree). Against 1.0.1 this takes the placed cells from 82,971 to
+74,792, the hold buffers from 8,572 to 1,973 and the delay cells from 2,222 to 739, the latest register clock
+pin at SS from 334.1 to 257.4 ps, the clock network power from 11.5 to 8.5 mW and the power on the workload
+from 98.1 to 95.0 mW. The hand-off views are an early and a late Liberty per corner, whose early clock-to-output
+lies at or below the block's (the integration notes). The trials and the runs on the way are in the records of
+runs 16, 17 and 19. The figures in the table below are run 20's for 1.1 and run 15's for 1.0.1.
 
-<img src="runs/15_release_1_0_1.png" width="360" alt="Routed layout of run 15, A stepping, with the macros and port groups named">
+<img src="runs/20_release_1_1.png" width="360" alt="Routed layout of run 20, A stepping, with the macros and port groups named">
 
-Run 15's routed A stepping (the B stepping differs in 26 nets), with the floorplan drawn over it. The white line
+Run 20's routed A stepping (the B stepping differs in 29 nets), with the floorplan drawn over it. The white line
 is the L-shaped outline, and the hatched north-east notch is left to the channel controller. Each macro is a
 blue box with its name and a red edge on the side of its signal pins. The eight banks lie in face-to-face pairs
 along the south arm, so each pair's pins face a shared channel. The two index queue macros (iq) stand in the
 west arm and the four reorder macros (rob) at the west edge, with their pins facing east. The amber bars mark
-where the ports of each interface sit. The picture is generated by `make layout-picture` from run 15's final
+where the ports of each interface sit. The picture is generated by `make layout-picture` from run 20's final
 database. The floorplan picture of the placed design is `doc/floorplan.png` (run 08's database, drawn by `make
-picture`; runs 11 to 15 keep it).
+picture`; runs 11 to 15 kept that floorplan, and its stages have not changed since 1.0.1).
 
 ## Targets and results
 
-Both steppings meet their targets on run 15. Run 15 is `make signoff` in a fresh clone with an empty
-`build/`: synthesis and the A stages through global routing ran at 9ede700, and the rest, from detailed
-routing through both sign-off runs and the own checks, at daeaac9 in the same clone, after the first
-invocation had lost its B side to a missing make rule and its router to the memory of a trial beside it. No
-stage input differs between the two commits. `gsu` ended in SIGNOFF PASS with `--record` (28 checks), with
-+11.9 ps of setup at SS and +6.8 ps of hold at FF against the closing margins of 10 and 5 ps, and `gsu_b`
-ended in SIGNOFF PASS with `--record` (30 checks, the frozen layout among them), with +12.7 ps of setup and
-+6.7 ps of hold. Every own check of both steppings passes on its final database. A second clone of the same commit gave the same database at every stage from the
-floorplan to the shift repair (run 15b). Run 14's figures, on which release 1.0 was declared, are in its
-record.
+Both steppings of both releases meet their targets. For 1.1, `gsu` ended in SIGNOFF PASS with `--record` (28
+checks) and `gsu_b` in SIGNOFF PASS with `--record` (30 checks, the frozen layout among them), and every own
+check of both steppings passes on its final database (run 20). For 1.0.1 the figures are run 15's (its
+record). Run 14's figures, on which release 1.0 was declared, are in its record.
 
-| Target | Limit | A stepping (`gsu`) | B stepping (`gsu_b`) |
-|---|---|---|---|
-| Sequential gather stream | at least 1000 beats per 1000 cycles | 1000 | 1000 |
-| Drain latency, last data beat to last response | at most 12 cycles | 11 | 11 |
-| Bench, coverage, mutants | pass; 90% of lines and branches; 85% and 70% | pass; 100% and 100%; 90% and 100% | pass, B cases in the ordering and registers runs; 99.7% and 99.8%; 86.7% and 100% |
-| Gate simulation, synthesized and final netlist | pass | pass (24 items) | pass (24 items) |
-| Equivalence, final to synthesized netlist | pass | pass | pass |
-| Final netlist against the RTL | pass | pass, 11,425 registers | pass, against the B RTL |
-| Frozen layout (B only) | placement, base layers, pins, outline unchanged; M1 to M7 and their vias unchanged but for the respin's changed nets | | pass (21 items): 0 cells added, removed, resized or moved; 26 nets rerouted |
-| Setup at SS, `func`, extracted | at least 10 ps (closing margin) | +11.9 ps | +12.7 ps |
-| Setup at SS, `shift` | at least 10 ps | +1,579 ps | +1,580 ps |
-| Hold, every mode and corner | at least 5 ps (closing margin) | +6.8 ps at FF | +6.7 ps at FF |
-| Slew and capacitance | Liberty's 320 ps and limits | 0 pins over; worst 257 ps at SS | 0 pins over; worst 257 ps at SS |
-| Clock-pin slew at TT | at most 60 ps | 57.2 ps | 57.2 ps |
-| Clock skew at the flops (own check) | at most 47 ps at SS and FF | 31.2 ps at SS, 29.9 ps at FF | 31.2 ps at SS, 30.0 ps at FF |
-| Clock insertion (own check) | at most 400 ps | 334.1 ps at SS | 334.1 ps at SS |
-| Static IR drop | at most 2% per rail | 1.14% on VDD, 1.15% on VSS | 1.14% on VDD, 1.15% on VSS |
-| Routing, DRC, LVS | clean | clean | clean |
-| Power on the workload | (figure) | 98.1 mW at TT | 98.0 mW at TT |
-| Die (outline goal) | at most 42,108 um2 | 42,107 um2 | 42,107 um2 |
-| Cells | at most 100,000; planned about 50,000 placed | 82,971 | 82,971 |
-| Utilization over the L (own check) | band 48% to 62% | 57.1% routed | same cells |
-| SLVT share of cells (own check) | at most 32% | 12.2% | same cells |
-| Spare cells (own check) | at least 2.5% of cell area, a group within 20 um | 3.03%, 18.5 um | 8 of them used |
-| Spare gates per change (own check, B only) | at most 30 | | 1 for (a), 7 for (b) |
-| XOR below M1 against the A stepping (own check, B only) | no difference | | 18 layers equal |
-| Scan chains (own checks) | 24 chains of at most 700, shift through every chain | 24 chains of at most 491; shift passes on the final netlist | shift passes on the final netlist |
-| Four-state reset simulation (own check) | no control output unknown | pass | pass on the B RTL |
-| View read-back (own check) | port timing within 5 ps, early output within 30 ps | pass; early outputs within 28.8 ps at SS | pass; early outputs within 28.8 ps at SS |
-| Protocol and pipeline models | pass | pass | pass (`make model`, 6 runs of both steppings) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| Target | Limit | 1.0.1 `gsu` (run 15) | 1.0.1 `gsu_b` (run 15) | 1.1 `gsu` (run 20) | 1.1 `gsu_b` (run 20) |
+|---|---|---|---|---|---|
+| Sequential gather stream | at least 1000 beats per 1000 cycles | 1000 | 1000 | 1000 | 1000 |
+| Drain latency, last data beat to last response | at most 12 cycles | 11 | 11 | 11 | 11 |
+| Bench, coverage, mutants | pass; 90% of lines and branches; 85% and 70% | pass; 100% and 100%; 90% and 100% | pass, B cases in the ordering and registers runs; 99.7% and 99.8%; 86.7% and 100% | pass; 100% and 100%; 90% and 100% | pass, B cases in the ordering and registers runs; 99.7% and 99.8%; 86.7% and 100% |
+| Gate simulation, synthesized and final netlist | pass | pass (24 items) | pass (24 items) | pass (24 items) | pass (24 items) |
+| Equivalence, final to synthesized netlist | pass | pass | pass | pass | pass |
+| Final netlist against the RTL | pass | pass, 11,425 registers | pass, against the B RTL | pass, 11,427 registers | pass, against the B RTL |
+| Frozen layout (B only) | placement, base layers, pins, outline unchanged; M1 to M7 and their vias unchanged but for the respin's changed nets | | pass (21 items): 26 nets rerouted | | pass (21 items): 0 cells added, removed, resized or moved; 29 nets rerouted |
+| Setup at SS, `func`, extracted | at least 10 ps (closing margin) | +11.9 ps | +12.7 ps | +11.1 ps | +11.2 ps |
+| Setup at SS, `shift` | at least 10 ps | +1,579 ps | +1,580 ps | +1,659 ps | +1,659 ps |
+| Hold, every mode and corner | at least 5 ps (closing margin) | +6.8 ps at FF | +6.7 ps at FF | +7.2 ps at FF | +7.2 ps at FF |
+| Slew and capacitance | Liberty's 320 ps and limits | 0 pins over; worst 257 ps at SS | 0 pins over; worst 257 ps at SS | 0 pins over; worst 254 ps at FF | 0 pins over; worst 254 ps at FF |
+| Clock-pin slew at TT | at most 60 ps | 57.2 ps | 57.2 ps | 59.96 ps | 59.96 ps |
+| Clock skew at the flops (own check) | at most 47 ps at SS and FF | 31.2 ps at SS, 29.9 ps at FF | 31.2 ps at SS, 30.0 ps at FF | 35.3 ps at SS, 32.4 ps at FF | 35.3 ps at SS, 32.4 ps at FF |
+| Latest register clock pin (own check) | at most 400 ps; 1.1 target 280 ps at SS | 334.1 ps at SS | 334.1 ps at SS | 257.4 ps at SS | 257.4 ps at SS |
+| Static IR drop | at most 2% per rail | 1.14% on VDD, 1.15% on VSS | 1.14% on VDD, 1.15% on VSS | 1.30% on VDD, 1.27% on VSS | 1.30% on VDD, 1.27% on VSS |
+| Routing, DRC, LVS | clean | clean | clean | clean | clean |
+| Power on the workload | (figure); 1.1 target 96.0 mW | 98.1 mW at TT | 98.0 mW at TT | 95.0 mW at TT | 95.0 mW at TT |
+| Clock network power on the workload | (figure); 1.1 target 9.5 mW | 11.5 mW | 11.5 mW | 8.5 mW | 8.5 mW |
+| Die (outline goal) | at most 42,108 um2 | 42,107 um2 | 42,107 um2 | 42,107 um2 | 42,107 um2 |
+| Cells | at most 100,000; planned about 50,000 placed; 1.1 target 76,000 placed | 82,971 | 82,971 | 74,792 | 74,792 |
+| Utilization over the L (own check) | band 48% to 62% | 57.1% routed | same cells | 55.1% routed | same cells |
+| SLVT share of cells (own check) | at most 32% | 12.2% | same cells | 14.8% | same cells |
+| Spare cells (own check) | at least 2.5% of cell area, a group within 20 um | 3.03%, 18.5 um | 8 of them used | 3.20%, 18.5 um | 8 of them used |
+| Spare gates per change (own check, B only) | at most 30 | | 1 for (a), 7 for (b) | | 1 for (a), 7 for (b) |
+| XOR below M1 against the A stepping (own check, B only) | no difference | | 18 layers equal | | 18 layers equal |
+| Scan chains (own checks) | 24 chains of at most 700, shift through every chain | 24 chains of at most 491; shift passes on the final netlist | shift passes on the final netlist | 24 chains of at most 491; shift passes on the final netlist | shift passes on the final netlist |
+| Four-state reset simulation (own check) | no control output unknown | pass | pass on the B RTL | pass | pass on the B RTL |
+| View read-back (own check) | port timing within 5 ps; early output within 30 ps in 1.0.1, at or below the block's in 1.1 | pass; one early arc per output, up to 28.8 ps above the block at SS | pass; as the A stepping | pass; early outputs 0.48 to 0.91 ps below the block at SS | pass; as the A stepping |
+| Protocol and pipeline models | pass | pass | pass (`make model`, 6 runs of both steppings) | not run again (RTL and models unchanged since 1.0.1) | not run again |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
 ENTRIES is 16. At 32 the netlist has 84,367 cells, about 101,000 placed, above the ceiling of
-100,000 (run 01). At 16 the design places about 83,000 cells (82,971 routed in run 15) against the requirements'
+100,000 (run 01). At 16 the design places about 75,000 cells (74,792 routed in run 20; 82,971 in run 15) against the requirements'
 estimate of about 50,000, because the channel, the reorder buffer, the grouper, the crossbars
 and the ingress do not scale with ENTRIES (the specification, section Sizing status). The
 function is neither padded nor cut to reach a count.
@@ -116,9 +96,9 @@ Verilog, KLayout, GNU patch and, for `make model` only, Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing test: `signoff run signoff/gsu.toml --only lock,design,bench,mutants,coverage`, the patched B sources and `signoff run signoff/gsu_b.toml --only design`, synthesis, the own stages through timing-driven placement and scan stitching (which stop on an illegal or unplanned macro, an untapped row or an unconnected supply pin), `signoff run --early` on the placed database (which fails on an unconstrained endpoint or an SDC name that matches nothing), the floorplan and scan check, the four-state reset simulation and the scan shift simulation, each with its failing cases. `.ci/run` installs the packages and calls it; on 15 cores it took 23 minutes at commit ceb09b3, and 29 minutes at 023b236 with a sign-off run beside it. |
+| `make ci` | The landing test: `signoff run signoff/gsu.toml --only lock,design,bench,mutants,coverage`, the patched B sources and `signoff run signoff/gsu_b.toml --only design`, synthesis, the own stages through timing-driven placement and scan stitching (which stop on an illegal or unplanned macro, an untapped row or an unconnected supply pin), `signoff run --early` on the placed database (which fails on an unconstrained endpoint or an SDC name that matches nothing), the floorplan and scan check, the four-state reset simulation and the scan shift simulation, each with its failing cases. `.ci/run` installs the packages and calls it; on 15 cores it took 23 minutes at commit ceb09b3, 29 minutes at 023b236 with a sign-off run beside it, and 25 minutes at 2c31d54 beside a release run. |
 | `make signoff` | Both steppings: every A stage to GDS and the hand-off views, the B synthesis, the B stepping's ECO on the final A database and its views, the B stepping's `[frozen]` except list written from its respin into `signoff/gsu_b.toml`, both whole sign-off runs (each with `--record`, figures in `runs/signoff.csv`; reports in `build/signoff/gsu/` and `build/signoff/gsu_b/`), then the own checks of each. The A sign-off run and its own checks go beside the B stepping's respin. It fails while anything is open. In run 15, on 15 cores, synthesis and the A stages through global routing took 54 min, detailed routing 26 min at 12 threads, the stages from the repair on the routed database to the views 36 min, the respin 20 min with 4 check rounds at 8 threads; the A sign-off run took 51 min, and the B sign-off run 95 min at 8 threads, beside the A sign-off for its first 21 min. Commit the two files that the run writes with its record. |
-| `make release` | After `make signoff`: `signoff run --release` of both steppings side by side (the release bars, under which nothing may be open; reports in `build/signoff/release/` and `build/signoff/release_b/`). signoff does not take `--release` with `--record`, since a release compares its figures with the record. On run 14 it took 96 minutes (52 for `gsu`). |
+| `make release` | After `make signoff`: `signoff run --release` of both steppings side by side (the release bars, under which nothing may be open; reports in `build/signoff/release/` and `build/signoff/release_b/`). signoff does not take `--release` with `--record`, since a release compares its figures with the record. On run 14 it took 96 minutes (52 for `gsu`); on run 20 its two halves, `make release-run` and `make release-run-b`, took 50 and 83 minutes at 7 threads each, partly beside other runs. |
 | `make bench`, `make mutants`, `make coverage` | Single sign-off checks on the RTL. |
 | `make synth` | ORFS synthesis to `build/gsu/1_synth.v`. |
 | `make floorplan`, `make place`, `make stitch`, `make cts`, `make route`, `make eco`, `make final`, `make gds` | The own Tcl stages in `flow/stages/`, each saving a database in `build/gsu/`; a stage reruns only when the content of its inputs changes. `make eco` first runs a repair stage on the extracted wires of the route, which splits wide nets near the slew limit and pads short hold paths with new buffers, then routes the design again. The ECO itself swaps thresholds without moving a wire, and the stage after it slows the scan enable tree's short branches in `shift`. Routing and the ECO run on 12 threads, the respin on 8, the other stages on 4. |
@@ -157,29 +137,31 @@ views in each `views/` folder.
 
 ## Open items
 
-`signoff/pending` is empty: run 15 missed no target. What is left, or was not run:
+`signoff/pending` is empty: run 20 missed no target. What is left, or was not run:
 
-- Run 15 is not one invocation of `make signoff`: its stages through global routing ran at 9ede700, the rest
-  at daeaac9 in the same clone, with the same stage inputs (record, section How run 15 ran).
-- A second clone of the same commit repeated every database from the floorplan to the shift repair. The
-  routing stages, the ECOs and the respin were not compared between clones.
+- The clock-pin slew at TT is 59.96 ps on run 20, against a limit of 60 ps: 0.04 ps of margin, on the 30
+  flops of one BUFx12f leaf buffer over a wide cluster (`runs/20_release_1_1.rst`, section A stepping of run
+  20). Splitting wide clusters was not tried; a change that moves those flops apart could break the limit.
+- Against release 1.0.1, run 20's setup at SS (+11.1 against +11.9 ps), skew (35.3 against 31.2 ps at SS),
+  static drop (1.30% against 1.15%), leakage (2.04 against 1.99 mW) and SLVT share (14.8% against 12.2%) are
+  worse, each within its limit. The worst drop points are clock buffers, and most of the leakage rise is the
+  SLVT clock tree.
+- Run 20 is not one invocation of `make signoff`: it took four in the same clone at 023c6ca, one ended by a
+  stop and one by the disk filling up with older runs' build folders (record, section How run 20 ran). No
+  stage input changed and no database was built twice; both sign-off runs ran whole in the last invocation.
+  `make release` ran as its two halves (`make release-run` and `make release-run-b`), each started once its
+  stepping's sign-off run had ended.
+- The routing stages, the ECOs and the respin were not compared between two clones since run 15, which
+  repeated every database from the floorplan to the shift repair.
+- The routed setup before the ECO on the routed database fell from -23.5 ps (run 19) to -49.6 ps (run 20),
+  not looked into; the threshold ECO closed it with 3,820 swaps.
 - The route check's keep-outs were seen to work in `make respin-route-bad` and in one routing session, but
-  run 15's respin needed none; its rounds still did not fall steadily (1, 5, 4 and 0 violations at the touched
-  nets). The check's violations outside the touched nets, at the edges of its boxes (115 on run 15), are not
-  acted on; sign-off's whole-design routing check judges them.
-- Hold buffers: 7,927 from repair after the tree, most at scan inputs and at input ports whose minimum input
-  delay is 0 after the mean clock arrival (record Hold and clock padding).
-- Run 15's Liberty views carry one clock-to-output arc per output, from the late path, so their early
-  figure lies up to 28.8 ps above the block's at SS. Main's flow now writes an early and a late view per
-  corner, whose early figure lies 0.3 to 1.6 ps below the block's at SS on run 14's layout (written by `make
-  views` on copies of run 14's databases); run 17's `make signoff` wrote them and its view read-back passed at
-  SS and FF. The integration notes describe those.
-- Release 1.1 is not declared. Run 17, the 1.1 flow's first full run, missed three of its targets (the
-  latest register clock pin, the clock network power and the power; its record, section Against the 1.1
-  targets). Run 19 met them but failed sign-off on the clock-pin slew at TT (record
-  `runs/19_tree_cells_by_library.rst`); run 20 carries the fix and has no result yet. Run 19's static drop
-  (1.27% against 1.15%) and leakage (2.03 against 1.99 mW) are above run 15's. The HB hold buffers routed with
-  no violation left in runs 17 and 19.
-- The clock-pin slew at TT is 57.2 ps on run 15, against a limit of 60 ps (36.3 ps on run 17).
-- The hand-off views were read back by OpenROAD and OpenSTA through a top wrapper; no other tool
-  read them.
+  the respins of runs 15, 19 and 20 needed none; their rounds still did not fall steadily (6, 20, 12 and 0
+  violations at the touched nets in run 20). The check's violations outside the touched nets, at the edges
+  of its boxes (121 on run 20), are not acted on; sign-off's whole-design routing check judges them.
+- Hold buffers: 1,973 in run 20 (8,572 in run 15), most at scan inputs and at input ports whose minimum input
+  delay is 0 after the mean clock arrival (record, section Where the padding went).
+- `flow/stages/extract.tcl` prints that it wrote the SPEF even when `write_spef` could not open its file
+  (seen once with an absolute path by hand); it is left as it is at 1.1, whose stage inputs it belongs to.
+- The hand-off views were read back by OpenROAD and OpenSTA through a top wrapper; no other tool read them.
+- `make model` was not run for 1.1; the RTL and the models are those of 1.0.1.
