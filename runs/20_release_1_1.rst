@@ -309,8 +309,8 @@ bars::
     PASS  record       21 of 21 items passed, 0 s
     SIGNOFF PASS gsu_b: 31 passed; not applicable: antenna, rebuilt, levels
 
-Release 1.1 is declared on these databases, at the commit that adds this section; it commits run 20's two
-written files and the records on top of 023c6ca's stage inputs.
+Release 1.1 is declared on these databases at commit 053e69f, which adds this section; with 2c31d54 before it,
+it commits run 20's two written files and the records on top of 023c6ca's stage inputs.
 
 Not checked or not met
 ----------------------

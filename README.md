@@ -7,12 +7,12 @@ returned to their lanes in request order. It is a hard macro in ASAP7 at 1.06 GH
 14 SRAM macros, closed with spare cells as the A stepping (level `gsu`) and respun in
 metal only as the B stepping (level `gsu_b`).
 
-The last declared release is **1.1**, declared on run 20's databases at the commit whose message begins 'Release 1.1 declared'. Run 20 is one `make
+The last declared release is **1.1** (commit 053e69f), declared on run 20's databases. Run 20 is one `make
 signoff` in a fresh clone at commit 023c6ca (four invocations in the same clone, section How run 20 ran of
 `runs/20_release_1_1.rst`; no database was built twice): it ended in SIGNOFF PASS at `gsu` and `gsu_b` with every
 own check of both steppings passing, and `make release` then passed the release bars of both steppings on the
-same databases (`gsu` SIGNOFF PASS with 29 checks, `gsu_b` with 31; same record, section Release bars). That
-commit records run 20 with 023c6ca's stage inputs. Release 1.0.1 (commit 84860b1, run 15) came before it,
+same databases (`gsu` SIGNOFF PASS with 29 checks, `gsu_b` with 31; same record, section Release bars). Commit
+053e69f records run 20 with 023c6ca's stage inputs. Release 1.0.1 (commit 84860b1, run 15) came before it,
 and release 1.0 (commit 1b22641, run 14) before that; run 15's record gives why 1.0 did not rebuild.
 
 Release 1.1 keeps the RTL of 1.0.1 and reworks the clock tree and the padding around it: the tree and the
