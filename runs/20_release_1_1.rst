@@ -25,7 +25,7 @@ How run 20 ran
    that session ended it during ``5_3_shift``.
 2. From 11:59: ``5_3_shift``, fill, the final stage, GDS and views of the A stepping, the B synthesis, the B
    respin and its views, and both sign-off runs. At about 13:34 the machine's disk (a quota of about 120 GB)
-   filled up with the build folders of older runs: the A sign-off run had passed 25 checks and was in its
+   filled up with the build folders of older runs: the A sign-off run had passed 22 checks and was in its
    clock check, and the B sign-off run stopped at once on errors (``openroad exited with 1: no output``). No
    sign-off figure of this invocation is used.
 3. At 13:34 a third invocation stopped at its first stamp (``sha256sum: write error``).
@@ -126,7 +126,8 @@ View read-back                         pass at SS and FF, early and late views
 B stepping of run 20
 --------------------
 
-The respin converged in round 4 (violations at the touched nets 6, 20, 12 and 0; 29 touched nets, no keep-out),
+The respin converged in round 4 (violations at the touched nets 6, 20, 12 and 0; 29 touched nets; one keep-out,
+laid after round 3),
 and all 29 touched nets have new wiring. ``signoff run`` of ``gsu_b`` (with ``--record``, 8 threads, invocation
 4, 13:37 to 15:11) passed::
 

@@ -155,9 +155,9 @@ views in each `views/` folder.
   repeated every database from the floorplan to the shift repair.
 - The routed setup before the ECO on the routed database fell from -23.5 ps (run 19) to -49.6 ps (run 20),
   not looked into; the threshold ECO closed it with 3,820 swaps.
-- The route check's keep-outs were seen to work in `make respin-route-bad` and in one routing session, but
-  the respins of runs 15, 19 and 20 needed none; their rounds still did not fall steadily (6, 20, 12 and 0
-  violations at the touched nets in run 20). The check's violations outside the touched nets, at the edges
+- The route check's keep-outs were seen to work in `make respin-route-bad` and in one routing session; run
+  20's respin laid one, after round 3, and converged in round 4. The rounds still do not fall steadily (6, 20,
+  12 and 0 violations at the touched nets in run 20). The check's violations outside the touched nets, at the edges
   of its boxes (121 on run 20), are not acted on; sign-off's whole-design routing check judges them.
 - Hold buffers: 1,973 in run 20 (8,572 in run 15), most at scan inputs and at input ports whose minimum input
   delay is 0 after the mean clock arrival (record, section Where the padding went).
