@@ -320,7 +320,8 @@ target stays 282.8 ps and the delay cells are 739 (751 without the bound). Run 2
     after the ECO: fast corner worst setup slack 156.2 ps, worst hold slack 7.2 ps
 
 The routed setup before the ECO (-49.6 ps, run 19: -23.5 ps) was not looked into. The stop at the end of this
-session ends run 20 after its ECO stage; it has no sign-off figure.
+session ends run 20 after its ECO stage; it has no sign-off figure here (run 20 was continued later at the
+same commit, record ``runs/20_release_1_1.rst``).
 
 Not checked or not met
 ----------------------
