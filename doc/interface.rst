@@ -421,7 +421,7 @@ Registers are 32 bits wide at word-aligned byte addresses. Reserved bits read as
      - Set when
    * - 0
      - ``bad_descriptor``
-     - A beat with a bad descriptor is accepted.
+     - A beat with a bad descriptor enters grouping, as ``BEATS`` counts it.
    * - 1
      - ``tag_error``
      - A read beat or acknowledge arrives with an unexpected tag, or with none outstanding.
@@ -481,8 +481,9 @@ Register access
 ---------------
 
 You hold ``reg_req_valid`` and the other request fields until ``reg_ack_valid`` pulses, and you may present
-the next request from the cycle after the pulse. One access is outstanding at a time. While both domains run,
-the acknowledge comes within 16 ``reg_clk`` cycles. An access is acknowledged with ``reg_ack_error`` and has
+the next request from the cycle after the pulse. One access is outstanding at a time. An access is taken at
+the first rising ``reg_clk`` edge that sees ``reg_req_valid`` high, and its acknowledge comes within 16
+``reg_clk`` cycles of that edge while both domains run. An access is acknowledged with ``reg_ack_error`` and has
 no effect when its address is not in the map or not word-aligned, when it writes a read-only register, or when
 it reaches a ``clk``-domain register around a ``clk`` reset (section Resets).
 
@@ -533,7 +534,8 @@ Where requests meet
    * - Two elements of one beat in one bank at different beats
      - Same results. A scatter takes one more cycle at the request port, a gather one more drain pass.
    * - Back-to-back beats to one row, same op
-     - The later beat merges into the row's OPEN entry. One command serves both.
+     - The later beat merges into the row's OPEN entry, provided ``CTRL.idle_limit`` is at least the bank
+       passes of the earlier scatter group (at most 8). One command serves both.
    * - Ninth group to a gather row
      - A second entry opens for the row and sends its own read command.
    * - Ninth group to a scatter row
@@ -552,15 +554,16 @@ Where requests meet
      - The scatter waits until the entry is free, then opens a new entry. The results equal the A stepping's,
        and only the command sequence differs.
    * - Set full: a new row meets a set with no free way
-     - The group waits. One cycle later the set's OPEN entry with the largest idle time closes (lowest way on a
-       tie), counted in ``CLOSED_PRESSURE``. The group proceeds when a way is free.
+     - The group waits. If every way of the set is OPEN, one cycle later the one with the largest idle time
+       closes (lowest way on a tie), counted in ``CLOSED_PRESSURE``. The group proceeds when a way is free.
    * - Table full
      - As for a full set, in the set of the waiting group. Groups are handled in order, so every later group
        waits behind it.
    * - No free index record in the index-queue macro the group may use
      - The gather group waits one cycle, counted in ``STALL_CYCLES``.
    * - All 64 response slots in use
-     - No beat enters grouping until a response leaves. ``core_req_ready`` falls once the input buffer is full.
+     - No beat enters grouping until a response leaves. ``core_req_ready`` falls once the input buffer, which
+       holds three beats, is full.
    * - ``core_rsp_ready`` low
      - The head response stays valid and unchanged. Later responses complete into their slots, and requests
        stop as above.
@@ -580,7 +583,7 @@ Where requests meet
    * - ``CTRL.enable`` written 0 while a beat is offered
      - Order free. That beat is accepted or not, and none after the acknowledge.
    * - ``reg_rst_n`` falls while a register write is in flight
-     - Order free. The write takes effect or not, and is not acknowledged.
+     - Order free. The write takes effect or not, and is acknowledged only at edge 1 or 2.
    * - Read data beat and acknowledge in one cycle
      - Both are taken.
 
@@ -600,10 +603,10 @@ change may or may not see it, which delays every event by one edge.
    offered from the first cycle after the reset is accepted from edge 5. The register port keeps running.
 
 ``reg_clk`` reset
-   From edge 3 after ``reg_rst_n`` falls, ``reg_ack_valid`` is low and no request is taken. An access in
-   flight is abandoned without an acknowledge. The ``clk`` domain keeps running with its configuration, and
-   traffic is not touched. A request held from the first cycle after ``reg_rst_n`` rises is taken at edge 4
-   and completes normally.
+   From edge 3 after ``reg_rst_n`` falls, ``reg_ack_valid`` is low and no request is taken. An access whose
+   acknowledge starts at edge 1 or 2 completes normally. Any other access in flight is abandoned without an
+   acknowledge. The ``clk`` domain keeps running with its configuration, and traffic is not touched. A request
+   held from the first cycle after ``reg_rst_n`` rises is taken at edge 4 and completes normally.
 
 Both resets
    Each domain behaves as above. They may be released in either order.
@@ -626,10 +629,10 @@ No port accepts a transfer while the logic behind it is in reset.
    * - In flight when ``rst_n`` falls, acknowledged earlier
      - normal
      - normal or error. A good read returns the value from before the reset.
-   * - At ``reg_clk`` edge 1 or 2 after ``rst_n`` rises
+   * - At ``reg_clk`` edge 1 after ``rst_n`` rises
      - normal
      - error, no effect
-   * - At ``reg_clk`` edge 3 or 4 after ``rst_n`` rises
+   * - At ``reg_clk`` edge 2, 3 or 4 after ``rst_n`` rises
      - normal
      - order free: normal or error
    * - At ``reg_clk`` edge 5 or later after ``rst_n`` rises
@@ -640,6 +643,8 @@ Minimum lengths
 ---------------
 
 ``rst_n`` must stay low for at least 32 ``clk`` cycles, and ``reg_rst_n`` for at least 8 ``reg_clk`` cycles.
+These minimums hold at the rated clocks. At other periods each reset must stay low for at least 4 Tc + 4 Tr (Tc
+and Tr as below), and ``rst_n`` as long as the channel controller's reset needs.
 
 Within one domain a reset needs a single edge: every control flop has a synchronous reset, clock gates are
 forced open during reset, and wide data registers and macros hold nothing that matters once the control flops
@@ -714,6 +719,8 @@ Integration notes
 * The tensor cores size their load credits to the drain latency in section Performance, including the wait
   behind an older scatter.
 * The register requester keeps one access outstanding and holds it until the acknowledge.
+* Either clock may stop, held low, and the unit resumes when it runs again. A register access that needs the
+  stopped clock completes after it runs.
 * The register handshake needs a ``reg_clk`` period of more than two ``clk`` periods. In ``shift`` both clocks
   run at 5.0 ns, so register accesses are not expected to work there (the specification, section Reset
   scheme).
@@ -1021,8 +1028,8 @@ Scan
 
 Full scan uses 24 chains. Chains 0 to 22 shift on ``clk`` and chain 23 on ``reg_clk``, each from ``scan_in``
 bit *i* to ``scan_out`` bit *i*. In run 08's stitched netlist chains 0 to 22 hold 490 or 491 flops (ten of 490,
-thirteen of 491) and chain 23 holds 76. The stitch stage writes the chain list beside the database, with every
-chain's flops in order, and it goes with the netlist to the test program.
+thirteen of 491) and chain 23 holds 76. The clock tree stage writes the final chain list beside the database,
+with every chain's flops in order after its reorder, and that list goes with the netlist to the test program.
 
 .. list-table:: Scan control
    :header-rows: 1

@@ -153,11 +153,11 @@ An OPEN entry closes for one of five reasons, each counted in its own register.
      - A merge or allocation brings the entry to eight items. The event is the named signal
        ``close_on_full`` of ``gsu_match``, which the B stepping's status bit also uses.
    * - idle
-     - The idle timer equals ``CTRL.idle_limit``. The timer is cleared by every merge and counts cycles
-       without one, saturating at 255.
+     - The idle timer reaches or exceeds ``CTRL.idle_limit``. The timer is cleared by every merge and counts
+       cycles without one, saturating at 255.
    * - pressure
-     - A group of the set found no FREE way. One cycle later the OPEN way of that set with the largest idle
-       timer closes, the lowest way on a tie.
+     - A group of the set found no FREE way while all four ways are OPEN. One cycle later the OPEN way of that
+       set with the largest idle timer closes, the lowest way on a tie.
    * - hazard
      - A group of the other op hit the entry.
    * - flush
@@ -198,7 +198,7 @@ OPEN entry. The other op is checked on every hit before any merge.
      - Close every such entry that is OPEN (hazard close) and stall until all of them are FREE.
      - Same.
    * - No hit
-     - Allocate the lowest FREE way. With none, stall and request a pressure close of the set.
+     - Allocate the lowest FREE way. With none, stall, and request a pressure close of the set.
      - Same.
 
 A gather group also stalls when it cannot get an index record (section Index queue), and any group stalls
@@ -463,21 +463,24 @@ group is in R3:
      - *k* - 1
    * - Eighth group in R3, the entry closes as full
      - 7
-   * - Command pushed by the close arbiter
+   * - Close arbiter grants the entry
      - 8
-   * - Command valid and accepted on ``chn_cmd``
+   * - Command pushed into the command queue
      - 9
+   * - Command valid and accepted on ``chn_cmd``
+     - 10
    * - Beat *k* on ``chn_rdata``
-     - 9 + *L* + *k*
-   * - Record *k* in D1 from the read-data register
      - 10 + *L* + *k*
-   * - Response *k* valid and accepted
+   * - Record *k* in D1 from the read-data register
      - 11 + *L* + *k*
+   * - Response *k* valid and accepted
+     - 12 + *L* + *k*
 
-A slot is therefore held for 13 + *L* cycles, which is 45 cycles at *L* = 32. At one beat per cycle 45 of the
-64 slots are in use. The stream keeps its full rate up to a read latency of 51 cycles. Beyond that it is bound
-by slots, at 64 / (13 + *L*) beats per cycle. An entry is held for about 18 + *L* cycles and a new row starts
-every 8 cycles, so the stream holds about 7 of the 16 entries at *L* = 32.
+A slot is therefore held for 14 + *L* cycles, which is 46 cycles at *L* = 32. At one beat per cycle 46 of the
+64 slots are in use. The stream keeps its full rate for read latencies from 4 to 50 cycles. Beyond 50 it is
+bound by slots, at 64 / (14 + *L*) beats per cycle. Below 4 cycles the records read the banks and the stream
+runs at about half rate. An entry is held for about 19 + *L* cycles and a new row starts every 8 cycles, so the
+stream holds about 7 of the 16 entries at *L* = 32.
 
 Other streams
 -------------
@@ -1767,8 +1770,8 @@ Both changes are designed in now, and each stays within 30 gates.
     input to a spare tie-low cell, which turns the hit into a stall and adds no delay to the R3 loop. In the B
     RTL the gate stays and ``u_wi_merge_tie`` is a TIELOx1_ASAP7_75t_SL, so the B netlist keeps the A
     netlist's cells for the term.
-(b) ``STATUS`` bit 2 (``closed_full``) is a sticky bit, set when a row closes on a full index queue and cleared
-    by writing 1 to it. It resets to 0, and the A stepping reads 0 there. It is set by the registered
+(b) ``STATUS`` bit 2 (``closed_full``) is a sticky bit, set when a row of either op closes with eight groups and
+    cleared by writing 1 to it. It resets to 0, and the A stepping reads 0 there. It is set by the registered
     close-on-full strobe of ``gsu_regs`` (``event_q[3]``, the strobe that ``CLOSED_FULL`` counts), and a set
     wins over a clear in the same cycle, as for bits 0 and 1. The respin turns a spare scan flop on the
     ``clk`` tree into the bit, and uses spare gates for its set from ``close_on_full``, its hold and clear,
