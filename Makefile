@@ -10,7 +10,7 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_PAIR_CORES ?= 7
 SIGNOFF_B_CORES ?= 8
 
-.PHONY: all ci bench mutants coverage early model unit signoff signoff-a signoff-b signoff-run signoff-run-b release release-run release-run-b views-b own-checks own-checks-b check-floorplan check-floorplan-bad \
+.PHONY: all ci bench mutants coverage early model unit unit-bad signoff signoff-a signoff-b signoff-run signoff-run-b release release-run release-run-b views-b own-checks own-checks-b check-floorplan check-floorplan-bad \
   check-reset check-reset-bad check-reset-b check-reset-b-bad check-scan check-scan-bad check-netlists check-netlists-bad picture layout-picture clean
 
 all: ci
@@ -49,9 +49,13 @@ early: 3_4_place
 model:
 	$(MAKE) -C model model
 
-# Unit benches of single modules
+# Unit benches of single modules, and the failing case of the register handshake bench: a copy that expects
+# a good answer to an access taken at reg_clk edge 1 after rst_n rises
 unit:
 	bash tests/unit/run.sh
+
+unit-bad:
+	bash tests/unit/run.sh --case tests/cases/unit_cdc_edge1_good.sed
 
 # Four-state reset simulation of the RTL, and its failing cases
 check-reset:
@@ -110,6 +114,8 @@ ci-gsu:
 	$(MAKE) check-floorplan-bad
 	$(MAKE) check-reset
 	$(MAKE) check-reset-bad
+	$(MAKE) unit
+	$(MAKE) unit-bad
 	$(MAKE) -j 2 check-scan check-scan-bad
 
 .PHONY: ci-gsu

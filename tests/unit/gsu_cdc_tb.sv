@@ -65,6 +65,12 @@ module gsu_cdc_tb;
   realtime     answer_time;
   realtime     request_time;
   realtime     clk_answer_time;
+  int          edges_after_rise = 0;
+  realtime     take_time = -1.0;
+  int          take_edge = 0;
+  int          edge_error [1:6];
+  int          edge_good [1:6];
+  int          edge_effect [1:6];
 
   // Run clk at 0.943 ns and reg_clk at 4.0 ns
   initial begin
@@ -151,6 +157,21 @@ module gsu_cdc_tb;
     end
   end
 
+  // Count reg_clk edges from the last rise of rst_n, edge n being the n-th rising edge after it (interface
+  // specification, section Resets), and note the edge that takes each access: the first rising edge that sees
+  // reg_req_valid high with the port free. take_edge is 0 for an access taken before rst_n rose.
+  always @(posedge rst_n) begin
+    edges_after_rise = 0;
+  end
+
+  always @(posedge reg_clk) begin
+    edges_after_rise++;
+    if (dut.take) begin
+      take_time = $realtime;
+      take_edge = (rst_n && rst_rise_time <= $realtime) ? edges_after_rise : 0;
+    end
+  end
+
   // Count flush strobes
   always @(posedge clk) begin
     if (flush && !logic_rst) begin
@@ -189,16 +210,22 @@ module gsu_cdc_tb;
     end
   endtask
 
-  // Present a request and wait for its acknowledge; give up when reg_rst_n falls
+  // Present a request 1 ns after the next reg_clk edge and wait for its acknowledge; give up when reg_rst_n falls
   task automatic access(input logic write, input logic [15:0] addr, input logic [31:0] wdata,
                         output logic [31:0] rdata, output logic error, output bit aborted);
+    @(posedge reg_clk);
+    #1.0;
+    access_now(write, addr, wdata, rdata, error, aborted);
+  endtask
+
+  // Present a request at once and wait for its acknowledge; the edge that takes it is in take_edge after return
+  task automatic access_now(input logic write, input logic [15:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output logic error, output bit aborted);
     int cycles;
     aborted = 1'b0;
     rdata = '0;
     error = 1'b0;
     cycles = 0;
-    @(posedge reg_clk);
-    #1.0;
     request_time = $realtime;
     clk_answer_time = -1.0;
     reg_req_valid = 1'b1;
@@ -229,6 +256,9 @@ module gsu_cdc_tb;
     end
     #1.0;
     reg_req_valid = 1'b0;
+    if (!aborted) begin
+      check(take_time >= request_time, $sformatf("access to %h at %0t: no reg_clk edge took it", addr, request_time));
+    end
   endtask
 
   task automatic expect_read(input logic [15:0] addr, input logic [31:0] value, input string message);
@@ -303,17 +333,64 @@ module gsu_cdc_tb;
   endtask
 
   // Judge an answer to an access overlapped by a clk reset
-  // An access presented before rst_n rose whose clk-side answer did not precede rst_n must end in
-  // error, and an error must come within 3 clk and 4 reg_clk cycles of the later of the request and
-  // the reset.
+  // An access taken before reg_clk edge 2 after rst_n rises (before the fall, while rst_n is low, or at edge 1)
+  // whose clk-side answer did not precede the fall of rst_n must end in error, and an error must come within
+  // 3 clk and 4 reg_clk cycles of the later of the request and the reset. From edge 2 on the answer is judged
+  // by judge_after_rise.
   task automatic judge_clk_reset_answer(input logic error, input real offset, input string message);
     realtime start;
     start = (rst_fall_time > request_time) ? rst_fall_time : request_time;
-    if (request_time < rst_rise_time && (clk_answer_time < 0.0 || rst_fall_time <= clk_answer_time)) begin
-      check(error == 1'b1, $sformatf("%s offset %0.2f: access in flight acknowledged without error", message, offset));
+    if (take_edge < 2 && (clk_answer_time < 0.0 || rst_fall_time <= clk_answer_time)) begin
+      check(error == 1'b1, $sformatf("%s offset %0.2f: access taken at edge %0d after the rise (0: before it) acknowledged without error", message, offset, take_edge));
     end
     if (error) begin
       check(answer_time <= start + 3.0 * CLK_PERIOD + 4.0 * REG_PERIOD, $sformatf("%s offset %0.2f: late error answer", message, offset));
+    end
+  endtask
+
+  // Judge a CTRL access taken after rst_n rose, by the reg_clk edge that took it (interface specification,
+  // section Resets, table Register access around a clk reset): at edge 1 an error with no effect, at edges 2
+  // to 4 either answer, a good one with its effect, from edge 5 on a good answer with its effect. A write's
+  // effect is one flush strobe and CTRL reading the written value; a good read returns CTRL's reset value.
+  // flushes is the count of flush strobes that the write gave, ctrl the value CTRL reads once the port settles.
+  task automatic judge_after_rise(input int taken, input logic write, input logic error, input logic [31:0] rdata,
+                                  input int flushes, input logic [31:0] written, input logic [31:0] ctrl,
+                                  input string message);
+    int edge_index;
+    edge_index = (taken > 6) ? 6 : taken;
+    check(taken >= 1, $sformatf("%s: access taken before rst_n rose", message));
+    if (taken == 1) begin
+      check(error, $sformatf("%s: access taken at edge 1 acknowledged without error", message));
+    end
+    if (taken >= 5) begin
+      check(!error, $sformatf("%s: access taken at edge %0d acknowledged with error", message, taken));
+    end
+    if (error) begin
+      check(rdata == '0 && flushes == 0 && ctrl == CTRL_RESET, $sformatf("%s: error answer at edge %0d with data %h, %0d flushes, CTRL %h", message, taken, rdata, flushes, ctrl));
+    end else if (write) begin
+      check(rdata == '0 && flushes == 1 && ctrl == written, $sformatf("%s: good write at edge %0d with %0d flushes, CTRL %h, expected %h", message, taken, flushes, ctrl, written));
+    end else begin
+      check(rdata == CTRL_RESET && flushes == 0 && ctrl == CTRL_RESET, $sformatf("%s: good read at edge %0d gave %h, CTRL %h", message, taken, rdata, ctrl));
+    end
+    if (edge_index >= 1) begin
+      if (error) begin
+        edge_error[edge_index]++;
+      end else begin
+        edge_good[edge_index]++;
+      end
+      if (write && flushes > 0) begin
+        edge_effect[edge_index]++;
+      end
+    end
+  endtask
+
+  task automatic report_edges(input string what);
+    for (int e = 1; e <= 6; e++) begin
+      $display("  %s taken at reg_clk edge %0d%s after rst_n rises: with error %0d, without error %0d, writes taking effect %0d",
+               what, e, (e == 6) ? " or later" : "", edge_error[e], edge_good[e], edge_effect[e]);
+      edge_error[e] = 0;
+      edge_good[e] = 0;
+      edge_effect[e] = 0;
     end
   endtask
 
@@ -343,7 +420,8 @@ module gsu_cdc_tb;
     repeat (12) @(posedge reg_clk);
   endtask
 
-  // Access in the first reg_clk cycle after rst_n rises: error while the reset is still seen, else the reset value
+  // Read CTRL 1 ns after the first reg_clk edge after rst_n rises, so that edge 2 takes it (later if the
+  // access before it was still in flight), and judge it by the edge that took it
   task automatic first_access_after_clk_reset(input string message);
     logic [31:0] rdata;
     logic error;
@@ -353,7 +431,33 @@ module gsu_cdc_tb;
       @(posedge rst_n);
     end
     access(1'b0, CTRL_ADDR, '0, rdata, error, aborted);
-    check(!aborted && ((error && rdata == '0) || (!error && rdata == CTRL_RESET)), $sformatf("%s: first read gave %h error %b", message, rdata, error));
+    check(!aborted, $sformatf("%s: first read aborted", message));
+    judge_after_rise(take_edge, 1'b0, error, rdata, 0, '0, CTRL_RESET, message);
+  endtask
+
+  // Write CTRL as rst_n rises, so that reg_clk edge 1 after the rise takes the write
+  // Returns the answer and the flush strobes that the write gave up to its acknowledge.
+  task automatic write_at_rise(input logic [31:0] wdata, output logic error, output logic [31:0] rdata,
+                               output int flushes, output bit placed, output int taken);
+    bit aborted;
+    int flushes_before;
+    placed = 1'b0;
+    taken = 0;
+    error = 1'b0;
+    rdata = '0;
+    flushes = 0;
+    if (rst_rise_time < 1.0e17) begin
+      check(1'b0, "write at the rise: the access before it was still in flight when rst_n rose");
+      return;
+    end
+    @(posedge rst_n);
+    flushes_before = flush_count;
+    access_now(1'b1, CTRL_ADDR, wdata, rdata, error, aborted);
+    check(!aborted, "write at the rise aborted");
+    check(take_edge == 1, $sformatf("write at the rise taken at edge %0d", take_edge));
+    flushes = flush_count - flushes_before;
+    taken = take_edge;
+    placed = 1'b1;
   endtask
 
   // Access in the first reg_clk cycle after reg_rst_n rises: taken once the port leaves reset
@@ -367,12 +471,21 @@ module gsu_cdc_tb;
     expect_read(ID_ADDR, ID_VALUE, message);
   endtask
 
-  // Write CTRL with a flush while rst_n falls at the given offset
+  // Write CTRL with a flush while rst_n falls at the given offset, then write CTRL again as rst_n rises, which
+  // reg_clk edge 1 after the rise takes: that write must end in error and leave CTRL at its reset value
   task automatic clk_reset_write(input real offset, input bit odd);
     logic [31:0] rdata;
     logic error;
     bit aborted;
     int flushes;
+    int own_flushes;
+    int own_edge;
+    logic rise_error;
+    logic [31:0] rise_rdata;
+    int rise_flushes;
+    bit rise_placed;
+    int rise_edge;
+    logic [31:0] ctrl;
     shift_phase(odd);
     rst_fall_time = 1.0e18;
     rst_rise_time = 1.0e18;
@@ -382,6 +495,10 @@ module gsu_cdc_tb;
       begin
         delay_request(offset);
         access(1'b1, CTRL_ADDR, 32'h0000_4402, rdata, error, aborted);
+        own_edge = take_edge;
+        judge_clk_reset_answer(error, offset, "clk reset write");
+        own_flushes = flush_count - flushes;
+        write_at_rise(32'h0000_5502, rise_error, rise_rdata, rise_flushes, rise_placed, rise_edge);
       end
       begin
         wait_offset(offset);
@@ -391,16 +508,23 @@ module gsu_cdc_tb;
     check(!aborted, "clk reset write aborted");
     tally(error, aborted);
     if (!error) begin
-      check(flush_count - flushes == 1, $sformatf("clk reset offset %0.2f: good write without its effect", offset));
-    end
-    judge_clk_reset_answer(error, offset, "clk reset write");
-    if (!rst_n) begin
-      @(posedge rst_n);
+      check(own_flushes == 1, $sformatf("clk reset offset %0.2f: good write without its effect", offset));
     end
     settle();
-    check(flush_count - flushes <= 1, $sformatf("clk reset offset %0.2f: write replayed", offset));
-    took_effect += flush_count - flushes;
-    expect_read(CTRL_ADDR, (!error && clk_answer_time > rst_rise_time) ? 32'h0000_4400 : CTRL_RESET, "clk reset recovery");
+    check(own_flushes <= 1 && flush_count - flushes == own_flushes + rise_flushes,
+          $sformatf("clk reset offset %0.2f: write replayed", offset));
+    took_effect += own_flushes;
+    access(1'b0, CTRL_ADDR, '0, ctrl, error, aborted);
+    check(!aborted && !error, "clk reset recovery read");
+    // The write before the rise was taken before rst_n rose, so the reset clears whatever it did, and CTRL
+    // holds its reset value unless the write at the rise took effect
+    check(own_edge == 0, $sformatf("clk reset offset %0.2f: write taken at edge %0d after the rise", offset, own_edge));
+    if (rise_placed) begin
+      judge_after_rise(rise_edge, 1'b1, rise_error, rise_rdata, rise_flushes, 32'h0000_5500, ctrl,
+                       $sformatf("clk reset offset %0.2f, write at the rise", offset));
+    end else begin
+      check(ctrl == CTRL_RESET, $sformatf("clk reset offset %0.2f: CTRL reads %h after the reset", offset, ctrl));
+    end
   endtask
 
   // Read CTRL while rst_n falls at the given offset
@@ -502,8 +626,48 @@ module gsu_cdc_tb;
     settle();
     check(flush_count - flushes <= 1, $sformatf("both resets offset %0.2f: write replayed", offset));
     took_effect += flush_count - flushes;
-    expect_read(CTRL_ADDR, (!aborted && !error && clk_answer_time > rst_rise_time) ? 32'h0000_4400 : CTRL_RESET, "both resets recovery");
+    expect_read(CTRL_ADDR, (!aborted && !error && take_edge >= 2) ? 32'h0000_4400 : CTRL_RESET, "both resets recovery");
     expect_read(ID_ADDR, ID_VALUE, "both resets recovery");
+  endtask
+
+  // Hold rst_n low from phase ns after a reg_clk edge, and access CTRL so that reg_clk edge target_edge after
+  // the rise takes it; judge the answer by the edge that took it
+  task automatic clk_release_access(input real phase, input int target_edge, input logic write);
+    logic [31:0] rdata;
+    logic error;
+    bit aborted;
+    int flushes_before;
+    int flushes;
+    int taken;
+    logic [31:0] ctrl;
+    logic read_error;
+    bit read_aborted;
+    rst_fall_time = 1.0e18;
+    rst_rise_time = 1.0e18;
+    expect_write(CTRL_ADDR, 32'h0000_3301, 1'b0, "clk release setup");
+    @(posedge reg_clk);
+    #(phase);
+    fork
+      hold_clk_reset();
+      begin
+        @(posedge rst_n);
+        if (target_edge > 1) begin
+          repeat (target_edge - 1) @(posedge reg_clk);
+          #1.0;
+        end
+        flushes_before = flush_count;
+        access_now(write, CTRL_ADDR, write ? 32'h0000_5502 : '0, rdata, error, aborted);
+      end
+    join
+    check(!aborted, "clk release access aborted");
+    taken = take_edge;
+    check(taken == target_edge, $sformatf("clk release phase %0.2f: access for edge %0d taken at edge %0d", phase, target_edge, taken));
+    settle();
+    flushes = flush_count - flushes_before;
+    access(1'b0, CTRL_ADDR, '0, ctrl, read_error, read_aborted);
+    check(!read_error && !read_aborted, $sformatf("clk release phase %0.2f: CTRL read after the access failed", phase));
+    judge_after_rise(taken, write, error, rdata, flushes, 32'h0000_5500, ctrl,
+                     $sformatf("clk release phase %0.2f, %s for edge %0d", phase, write ? "write" : "read", target_edge));
   endtask
 
   initial begin
@@ -560,12 +724,24 @@ module gsu_cdc_tb;
       clk_reset_write(step * 0.7, 1'b1);
     end
     report_sweep();
+    report_edges("CTRL write at the rise");
     $display("clk reset alone: sweeping a read");
     for (int step = -16; step * 0.9 < 40.0; step++) begin
       clk_reset_read(step * 0.9, 1'b0);
       clk_reset_read(step * 0.9, 1'b1);
     end
     report_sweep();
+    report_edges("CTRL read after the first edge");
+
+    // Sweep the rise of rst_n over a reg_clk cycle, with an access taken at each of edges 1 to 6 after it
+    $display("clk reset release: an access taken at each reg_clk edge after the rise");
+    for (int step = 0; step < 40; step++) begin
+      for (int target_edge = 1; target_edge <= 6; target_edge++) begin
+        clk_release_access(step * 0.1, target_edge, 1'b1);
+        clk_release_access(step * 0.1 + 0.05, target_edge, 1'b0);
+      end
+    end
+    report_edges("CTRL access");
 
     // Sweep reg_rst_n over a write
     $display("reg_clk reset alone: sweeping a write");

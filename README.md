@@ -131,7 +131,7 @@ Verilog, KLayout, GNU patch and, for `make model` only, Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing test, in three lanes side by side. The A stepping: `signoff run signoff/gsu.toml --only lock,design,bench`, the patched B sources and `signoff run signoff/gsu_b.toml --only design`, synthesis, `make check-netlists` (release 1.1's netlists of both steppings keep run 20's digests), the own stages through timing-driven placement and scan stitching (which stop on an illegal or unplanned macro, an untapped row or an unconnected supply pin), `signoff run --early` on the placed database (which fails on an unconstrained endpoint or an SDC name that matches nothing), the floorplan and scan check, the four-state reset simulation and the scan shift simulation, each with its failing cases. The derivative's function: its source list, `signoff run signoff/gsu32.toml --only lock,design,bench,mutants,coverage` and its reset simulation. The derivative's layout: its synthesis, stages through stitching, early sign-off, a global route of the placed design that fails on overflow, and its floorplan and scan checks with their failing cases. The A stepping's mutants and coverage run in `make signoff` instead, since its RTL is frozen at release 1.1 and every whole sign-off run includes them. `.ci/run` installs the packages and calls it; on 15 cores it took 30 minutes at commits 15f02ac and f2d75d2 (the derivative's mutants, 30 minutes at 6 threads, are the longest part). |
+| `make ci` | The landing test, in three lanes side by side. The A stepping: `signoff run signoff/gsu.toml --only lock,design,bench`, the patched B sources and `signoff run signoff/gsu_b.toml --only design`, synthesis, `make check-netlists` (release 1.1's netlists of both steppings keep run 20's digests), the own stages through timing-driven placement and scan stitching (which stop on an illegal or unplanned macro, an untapped row or an unconnected supply pin), `signoff run --early` on the placed database (which fails on an unconstrained endpoint or an SDC name that matches nothing), the floorplan and scan check, the four-state reset simulation, the unit benches and the scan shift simulation, each with its failing cases. The derivative's function: its source list, `signoff run signoff/gsu32.toml --only lock,design,bench,mutants,coverage` and its reset simulation. The derivative's layout: its synthesis, stages through stitching, early sign-off, a global route of the placed design that fails on overflow, and its floorplan and scan checks with their failing cases. The A stepping's mutants and coverage run in `make signoff` instead, since its RTL is frozen at release 1.1 and every whole sign-off run includes them. `.ci/run` installs the packages and calls it; on 15 cores it took 30 minutes at commits 15f02ac and f2d75d2 (the derivative's mutants, 30 minutes at 6 threads, are the longest part). |
 | `make signoff` | Both steppings: every A stage to GDS and the hand-off views, the B synthesis, the B stepping's ECO on the final A database and its views, the B stepping's `[frozen]` except list written from its respin into `signoff/gsu_b.toml`, both whole sign-off runs (each with `--record`, figures in `runs/signoff.csv`; reports in `build/signoff/gsu/` and `build/signoff/gsu_b/`), then the own checks of each. The A sign-off run and its own checks go beside the B stepping's respin. It fails while anything is open. In run 15, on 15 cores, synthesis and the A stages through global routing took 54 min, detailed routing 26 min at 12 threads, the stages from the repair on the routed database to the views 36 min, the respin 20 min with 4 check rounds at 8 threads; the A sign-off run took 51 min, and the B sign-off run 95 min at 8 threads, beside the A sign-off for its first 21 min. Commit the two files that the run writes with its record. |
 | `make release` | After `make signoff`: `signoff run --release` of both steppings side by side (the release bars, under which nothing may be open; reports in `build/signoff/release/` and `build/signoff/release_b/`). signoff does not take `--release` with `--record`, since a release compares its figures with the record. On run 14 it took 96 minutes (52 for `gsu`); on run 20 its two halves, `make release-run` and `make release-run-b`, took 50 and 83 minutes at 7 threads each, partly beside other runs. |
 | `make bench`, `make mutants`, `make coverage` | Single sign-off checks on the RTL. |
@@ -152,7 +152,7 @@ Verilog, KLayout, GNU patch and, for `make model` only, Debian's `rumur`.
 | `make clock-report` | Skew, insertion delay and SRAM clock offsets at SS and FF (`CLOCK_DB=` names the database). |
 | `make picture` | The floorplan picture `doc/floorplan.png`, from the database with the power grid. |
 | `make layout-picture` | The routed layout picture above, with the outline, the macros and their pin sides, and the port groups drawn over a final database (`LAYOUT_DB=` names the database, `LAYOUT_PICTURE=` the PNG). |
-| `make unit` | Unit benches of single modules in `tests/unit/`. |
+| `make unit`, `make unit-bad` | Unit benches of single modules in `tests/unit/`. The register handshake bench judges each `CTRL` access around a `clk` reset by the `reg_clk` edge that takes it, against the interface specification's table Register access around a `clk` reset: an error with no effect at edge 1 after `rst_n` rises, either answer at edges 2 to 4 (a good write takes effect), a good answer from edge 5. Its sweeps print how many answers ended each way at each edge (`make unit` on release 1.1's `gsu_cdc`, which this change leaves as it is: all 228 accesses taken at edge 1 ended in error; at edge 2, 68 of 202 were good; from edge 3 on all were good). `make unit-bad` runs a copy of that bench that expects a good answer at edge 1 (`tests/cases/unit_cdc_edge1_good.sed`) and passes only when the copy fails there. |
 | `make model` | The Murphi models of both steppings (outside CI, about 10 minutes). |
 
 `build/` may be a link to a folder outside the checkout. `make signoff` leaves the final
