@@ -794,7 +794,9 @@ On run 20's stitched database the bound cuts six leaves into 14, which adds 8 le
 copy and 14 delay cells. Every part becomes a BUFx6f. The widest register leaf then spans 59.6 um, and the
 slowest register clock pin at TT on the estimate falls from 46.6 to 42.5 ps. The balancing target stays at
 282.8 ps, the latest register clock pin at SS moves from 280.2 to 278.1 ps and the skew from 28.1 to 26.1 ps
-(both on the estimate), and the clock group's power at the SS estimate rises from 9.41 to 9.46 mW.
+(both on the estimate), and the clock group's power at the SS estimate rises from 9.41 to 9.46 mW. Routed in
+run 24, where the bound again cuts six leaves into 14, the worst register clock pin reads 43.2 ps at TT in
+sign-off, on a BUFx6f leaf of 30 flops over 48.6 um.
 
 A group is the flops behind one clock gate copy or one free leaf buffer, or one SRAM. After the long clock
 wires are repaired and the tree is legalized, each group is brought to the latest group's mean arrival at SS

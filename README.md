@@ -180,26 +180,29 @@ views in each `views/` folder.
 `signoff/pending` is empty: run 20 missed no target. Release 1.1 is the last declared release. What is left,
 or was not run:
 
-- The flow has changed since 1.1, so a rebuild of `gsu` and `gsu_b` no longer gives run 20's databases from
-  the clock tree on: the tree cuts register leaves over 30 flops or a 60 um box, the global route stage uses
-  corrected layer values and splits wide failing nets, every routed stage renames nets that carry an instance's
-  name, and the shift stage extracts its own wires and times each corner in a session of its own. Release
-  1.1's RTL, constraints and floorplan stay, and its netlists keep their digests. No `make signoff` has run
-  with these changes, so whether `gsu` and `gsu_b` keep every figure of 1.1 is open until release 1.2.
-- The clock-pin slew at TT is 59.96 ps on run 20, against a limit of 60 ps, on the 30 flops of one BUFx12f
-  leaf over a 70.9 um box. The tree stage now bounds each leaf at 30 flops and a 60 um box, derived from run
-  20's routed pins for at most 57 ps at TT (the specification, section Clock tree). On run 20's stitched
-  database that cuts six leaves into 14 and lowers the tree stage's worst TT pin from 46.6 to 42.5 ps on the
-  placement estimate. The routed figure needs a whole run.
-- The routed setup before the threshold ECO fell from -23.5 ps (run 19) to -49.6 ps (run 20). The loss is in
-  wide nets from placement repair, M6 and M7 capacitance and the router's extra vias
-  (`runs/22_routed_setup_correlation.rst`); the global route stage now corrects the estimate and splits such
-  nets, which reads -24.0 ps at global route on run 20's data against -32.4 ps. Routed in trial run 22 (same
-  record), it gives -36.9 ps before the threshold ECO, 3,393 swaps and 15.6% SLVT, against targets of -25 ps,
-  fewer than 2,000 and 14.8%: all three are missed on this first attempt. The routed paths now follow the
-  corrected estimate within 3.3 ps on average; what is left is the `r4_op` paths that the repair at global
-  route leaves at -24 ps and the long write-data port nets (up to 35.5 ps lost). Run 22's rebuffer stage also
-  kept 36 spacing violations at the clock root nets and split nets, which no later stage of it reached.
+- The flow has changed since 1.1: the tree cuts register leaves over 30 flops or a 60 um box, the global route
+  stage uses corrected layer values and splits wide failing nets, every routed stage renames nets that carry an
+  instance's name, and the shift stage extracts its own wires and times each corner in a session of its own.
+  Release 1.1's RTL, constraints and floorplan stay, and its netlists keep their digests. Run 24
+  (`runs/24_corrected_flow_signoff.rst`), one `make signoff` of 71faf98 in a fresh clone, ended in SIGNOFF
+  PASS at `gsu` (27 checks; the lock check did not apply in that clone) with every own check of the A
+  stepping passing: setup +11.7 ps, hold +7.1 ps, clock-pin slew 43.2 ps at TT, skew 36.9 ps, latest clock
+  pin 260.3 ps, drop 1.35%, power 95.0 mW, clock network 8.6 mW, 75,579 placed cells, SLVT 13.7%, every
+  one within the 1.1 targets of the table above. Its B stepping's sign-off run had not ended when the record
+  was written, and `make release` was not run, so 1.1 stays the last declared release and the table above
+  stays run 20's.
+- The clock-pin slew at TT was 59.96 ps on run 20, against a limit of 60 ps, on the 30 flops of one BUFx12f
+  leaf over a 70.9 um box. With the tree stage's bound of 30 flops and a 60 um box per leaf (the
+  specification, section Clock tree), run 24 cut six leaves into 14 and reads 43.2 ps at TT in sign-off, under
+  the 57 ps closing margin.
+- The routed setup before the threshold ECO fell from -23.5 ps (run 19) to -49.6 ps (run 20), with 3,820
+  swaps; the loss was in wide nets from placement repair, M6 and M7 capacitance and the router's extra vias
+  (`runs/22_routed_setup_correlation.rst`). Trial run 22, routed from run 20's shift database with the
+  corrected global route stage, read -36.9 ps, 3,393 swaps and 15.6% SLVT and missed the targets of -25 ps,
+  fewer than 2,000 swaps and at most 14.8%. Run 24, built whole with the changed flow, reads -18.9 ps, 1,913
+  swaps and 14.7% on the same counts, and its rebuffer stage ended with no routing violation (run 22 kept 36).
+  Which flow change gives how much was not taken apart, and the r4_op and write-data port paths that run 22
+  named were not looked at again.
 - The shift stage read the scan enable's hold 54 to 117 ps below sign-off because the ECO's SPEF lost the
   wires of 682 nets named like their drivers; on run 20's data the corrected stage reads sign-off's figures and
   slows none of the 590 tree buffers (the specification, section Scan enable tree). The rebuffer and ECO
