@@ -47,4 +47,5 @@ that gives the figure.
    23_tree_shift_and_extraction_trials, "b515ee6 (tree), 0a346e4 (shift and final)", tree stage (trial on run 20's stitched database), -83.4, -, -38.3, -, -, -, -
    23_tree_shift_and_extraction_trials, 0a346e4, shift to final stage (trial on run 20's ECO database), 11.1, -, 7.2, -, -, -, -
    22_routed_setup_correlation, "5ea0cda, rebuffer retry of this record", routed and threshold ECO (trial run 22 on run 20's shift database), 12.4, -, 7.1, -, 36, -, -
-   24_corrected_flow_signoff, 71faf98, sign-off (run 24; B stepping not finished), 11.7, 0, 7.1, 0, 0, 10807, 55.4%
+   24_corrected_flow_signoff, 71faf98, sign-off (run 24), 11.7, 0, 7.1, 0, 0, 10807, 55.4%
+   24_corrected_flow_signoff, 71faf98, sign-off (B stepping, run 24), 12.0, 0, 7.1, 0, 0, 10807, 55.4%

@@ -188,9 +188,11 @@ or was not run:
   PASS at `gsu` (27 checks; the lock check did not apply in that clone) with every own check of the A
   stepping passing: setup +11.7 ps, hold +7.1 ps, clock-pin slew 43.2 ps at TT, skew 36.9 ps, latest clock
   pin 260.3 ps, drop 1.35%, power 95.0 mW, clock network 8.6 mW, 75,579 placed cells, SLVT 13.7%, every
-  one within the 1.1 targets of the table above. Its B stepping's sign-off run had not ended when the record
-  was written, and `make release` was not run, so 1.1 stays the last declared release and the table above
-  stays run 20's.
+  one within the 1.1 targets of the table above. Its B stepping ended in SIGNOFF PASS at `gsu_b` (29 checks;
+  setup +12.0 ps, hold +7.1 ps, clock-pin slew 43.2 ps) with the spare-gate check passing; its other own
+  checks had not reported when the record was written. `make release` was not run, so 1.1 stays the last
+  declared release and the table above stays run 20's; `runs/signoff.csv` and the B except list are run
+  24's.
 - The clock-pin slew at TT was 59.96 ps on run 20, against a limit of 60 ps, on the 30 flops of one BUFx12f
   leaf over a 70.9 um box. With the tree stage's bound of 30 flops and a 60 um box per leaf (the
   specification, section Clock tree), run 24 cut six leaves into 14 and reads 43.2 ps at TT in sign-off, under
